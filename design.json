@@ -5,6 +5,8 @@
     "rtl/clock_gate.sv",
     "rtl/sram_64x256.sv",
     "rtl/sram_256x128.sv",
+    "rtl/heap_compare.sv",
+    "rtl/heap_sram_level.sv",
     "rtl/heap_stage.sv",
     "rtl/heap_pipeline.sv",
     "rtl/row_ingest.sv",
@@ -18,24 +20,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.9375, "target_ns": 0.9375},
-    {"port": "cfg_clk", "period_ns": 1.875, "target_ns": 1.875}
+    {
+      "port": "core_clk",
+      "period_ns": 0.9375,
+      "target_ns": 0.9375
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 1.875,
+      "target_ns": 1.875
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kayes_topn_tb",
-    "files": ["tb/kayes_topn_tb.sv"],
+    "files": [
+      "tb/kayes_topn_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/topn_model.py",
-  "macros": ["fakeram7_64x256", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_ingest_gbps", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_ingest_gbps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -84,11 +84,91 @@ are on the south edge.
      - 1
      - ``core_clk``
      -
-   * - ``csr_aw*``, ``csr_w*``, ``csr_b*``, ``csr_ar*``, ``csr_r*``
-     - both
-     -
+   * - ``csr_awaddr``
+     - in
+     - 8
      - ``cfg_clk``
-     - AXI4-Lite slave, 8-bit address, 32-bit data, no PROT signals
+     - write address
+   * - ``csr_awvalid``
+     - in
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``csr_awready``
+     - out
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``csr_wdata``
+     - in
+     - 32
+     - ``cfg_clk``
+     - write data
+   * - ``csr_wstrb``
+     - in
+     - 4
+     - ``cfg_clk``
+     - byte strobes
+   * - ``csr_wvalid``
+     - in
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``csr_wready``
+     - out
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``csr_bresp``
+     - out
+     - 2
+     - ``cfg_clk``
+     - OKAY or SLVERR
+   * - ``csr_bvalid``
+     - out
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``csr_bready``
+     - in
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``csr_araddr``
+     - in
+     - 8
+     - ``cfg_clk``
+     - read address
+   * - ``csr_arvalid``
+     - in
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``csr_arready``
+     - out
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``csr_rdata``
+     - out
+     - 32
+     - ``cfg_clk``
+     - read data
+   * - ``csr_rresp``
+     - out
+     - 2
+     - ``cfg_clk``
+     - always OKAY
+   * - ``csr_rvalid``
+     - out
+     - 1
+     - ``cfg_clk``
+     -
+   * - ``csr_rready``
+     - in
+     - 1
+     - ``cfg_clk``
+     -
    * - ``scan_en``
      - in
      - 1
@@ -136,7 +216,9 @@ One query reads exactly one packet, ending with ``rows_tlast``.
 ``rows_tready`` is low outside SCAN and DISCARD. In SCAN it is high in a
 cycle only when every lane FIFO had room for three more rows in the cycle
 before (occupancy k with k + 3 <= ``FIFO_DEPTH``), since up to three beats
-can reach a lane after that occupancy was sampled. In DISCARD it is high.
+can reach a lane after that occupancy was sampled. In DISCARD it is high
+until the beat with ``rows_tlast`` is accepted. ROWS counts the present
+tuples of beats accepted in SCAN only.
 
 A row survives when all of these hold:
 
@@ -175,11 +257,14 @@ hold while ``results_tready`` is low.
 Register port
 -------------
 
-The register port is an AXI4-Lite slave on ``cfg_clk``. Addresses are byte
+The register port is an AXI4-Lite slave on ``cfg_clk``, without PROT signals. Addresses are byte
 addresses of 32-bit words, and ``csr_awaddr[1:0]`` and ``csr_araddr[1:0]``
 are ignored. ``csr_wstrb`` selects the bytes written. Write address and write
 data are accepted independently, each held in a register until its partner
-arrives. The write then takes effect in one cycle and its response follows.
+arrives. The write takes effect in the cycle after both halves are held and
+no earlier response is waiting, and its response follows. A read and a write
+of one register at the same edge return the old value, and a read of STATUS
+in the cycle in which a START takes effect returns the state before it.
 The slave accepts one read at a time and returns its data in the cycle after
 the address. Every ready output is a register output.
 
@@ -291,7 +376,7 @@ A query runs through these states:
      - nothing; reached after a core reset or an ABORT
      - CLEAR on a taken START
    * - CLEAR
-     - copies TOP_N, A_LO, A_HI, B_LO and B_HI, then clears the heap in 256 cycles
+     - copies TOP_N, A_LO, A_HI, B_LO and B_HI, waits until the heap pipeline and any earlier clear are idle, then clears the heap in 256 cycles
      - SCAN
    * - SCAN
      - accepts the row packet; survivors enter the heap
@@ -335,7 +420,17 @@ follows:
 In CLEAR the row source may already present the query's packet, so ABORT
 there must drop it. Results sent after ABORT in DRAIN are always a prefix of
 the full result, closed by ``results_tlast``. The state becomes IDLE once the
-heap pipeline is empty, at most eight cycles after the outcome above.
+heap pipeline is empty, at most eight cycles after the outcome above. Until
+then STATE shows the state that carries out the outcome: DISCARD while beats
+are dropped and after the last of them, DRAIN while the packet is closed, and
+FLUSH otherwise. A clear that ABORT interrupts in CLEAR runs to its end, so
+the next CLEAR can take up to about 520 cycles.
+
+After ABORT in CLEAR or SCAN the block stays in DISCARD until the packet's
+last beat arrives. The row source must therefore send the whole packet of
+every started query; only a core reset leaves DISCARD otherwise. ABORT in the
+cycle in which the last result is accepted ends the query in IDLE with
+ABORTED set, and the result packet is then complete.
 
 A write with both START and ABORT set acts as ABORT alone. START and ABORT
 act once for each write that sets them, and only when ``csr_wstrb[0]`` is 1.
@@ -370,7 +465,7 @@ out of reset.
      - the core returns to IDLE with counters and flags cleared; a query in progress is dropped; ``rows_tready`` and ``results_tvalid`` are low from the falling edge of the port until two cycles after the synchronizer releases; the registers keep their values
    * - ``cfg_rst_n`` alone
      - 4 ``cfg_clk`` cycles
-     - the registers return to their reset values; a write or read in progress is dropped without a response; a query in progress continues on the copies made at START
+     - TOP_N, A_LO, A_HI, B_LO, B_HI and the ROWS_HI capture return to their reset values; a write or read in progress is dropped without a response and without effect; STATUS and the counters are core state and keep their values; a query in progress continues on the copies made at START
    * - both
      - 4 ``cfg_clk`` cycles
      - both of the above
@@ -380,10 +475,12 @@ flip-flops, so the logic sees at least one edge in reset however the port
 falls against the clock. A longer reset has the same outcome.
 
 While the core is in reset, STATUS.CORE_RESET reads 1 and a write that sets
-START or ABORT gets SLVERR and has no effect. Other writes complete normally.
+START or ABORT (with ``csr_wstrb[0]`` set) gets SLVERR and has no effect.
+Other writes, CONTROL writes without byte 0 among them, complete normally.
 The register side learns of the core reset from the core's synchronous reset
-flip-flop, so a write of CONTROL accepted within four cycles of ``core_rst_n``
-falling can still get OKAY, and the core reset then drops it.
+flip-flop, which falls two ``core_clk`` edges after the port, and samples it
+at the next ``cfg_clk`` edge. A write of CONTROL that takes effect before that
+edge can still get OKAY, and the core reset then drops it.
 
 A core reset cannot end packets. The row source and the result sink must be
 reset together with ``core_rst_n``, and the AXI4-Lite master with

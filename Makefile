@@ -1,0 +1,35 @@
+# kayes-topn build and checks
+SHELL := /bin/bash
+SIGNOFF_CONFIG = signoff/kayes_topn.toml
+SIGNOFF_CORES ?= 8
+
+.PHONY: all ci bench mutants early cases credit-model signoff
+
+all: place
+
+include flow/flow.mk
+
+# VERIFICATION
+cases:
+	python3 scripts/gen_cases.py
+
+credit-model:
+	python3 model/credit_model.py
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/bench -j $(SIGNOFF_CORES)
+
+mutants:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out build/signoff/mutants -j $(SIGNOFF_CORES)
+
+# CONSTRAINTS ON THE PLACED DATABASE
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
+
+# CI
+# Bench and mutants, the flow through placement with its checks, and the
+# early constraint run on the placed database.
+ci:
+	$(MAKE) mutants
+	$(MAKE) flow-ci
+	$(MAKE) early
