@@ -6,8 +6,9 @@
     "rtl/sram_64x256.sv",
     "rtl/sram_256x128.sv",
     "rtl/heap_compare.sv",
-    "rtl/heap_sram_level.sv",
+    "rtl/heap_smallest.sv",
     "rtl/heap_stage.sv",
+    "rtl/heap_sram_level.sv",
     "rtl/heap_pipeline.sv",
     "rtl/row_ingest.sv",
     "rtl/predicate_lane.sv",
@@ -54,7 +55,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=cases",
+      "+test=stalls",
+      "+test=abort",
+      "+test=control",
+      "+test=reset_ports",
+      "+test=reset_traffic",
+      "+test=reset_crossing",
+      "+test=random +seed=11",
+      "+test=random +seed=12",
+      "+test=ties"
     ]
   },
   "spec": "doc/spec.rst",

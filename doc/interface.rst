@@ -249,10 +249,12 @@ Result stream
 The results of a query are the min(N, S) rows that beat all others, where S
 is the number of surviving rows. They leave as one packet in ascending order,
 the worst kept row first, and the last carries ``results_tlast``. With no
-survivor nothing is sent. Results leave at most one every two cycles, and
-with ``results_tready`` held high no gap exceeds two cycles once the first
-result is out. ``results_tvalid``, ``results_tdata`` and ``results_tlast``
-hold while ``results_tready`` is low.
+survivor nothing is sent. The heap gives one result every two cycles into a
+two-entry output buffer, so with ``results_tready`` held high no gap exceeds
+two cycles once the first result is out. After back-pressure the buffered
+results can leave in consecutive cycles. ``results_tvalid``,
+``results_tdata`` and ``results_tlast`` hold while ``results_tready`` is
+low.
 
 Register port
 -------------
@@ -420,11 +422,11 @@ follows:
 In CLEAR the row source may already present the query's packet, so ABORT
 there must drop it. Results sent after ABORT in DRAIN are always a prefix of
 the full result, closed by ``results_tlast``. The state becomes IDLE once the
-heap pipeline is empty, at most eight cycles after the outcome above. Until
+heap pipeline is empty, at most eight cycles after the outcome above, and
+after ABORT in CLEAR once the interrupted clear has also ended. Until
 then STATE shows the state that carries out the outcome: DISCARD while beats
 are dropped and after the last of them, DRAIN while the packet is closed, and
-FLUSH otherwise. A clear that ABORT interrupts in CLEAR runs to its end, so
-the next CLEAR can take up to about 520 cycles.
+FLUSH otherwise.
 
 After ABORT in CLEAR or SCAN the block stays in DISCARD until the packet's
 last beat arrives. The row source must therefore send the whole packet of

@@ -22,6 +22,12 @@ module heap_pipeline (
   // The root takes its new value at the end of that cycle. Levels 1 to 5 take theirs one
   // cycle later from the registered decision, in the cycle in which the SRAM levels write,
   // and a reader of the level in that cycle sees the new value through a bypass.
+  //
+  // The selects of the 114-bit entry muxes come from flip-flops set a cycle early, with a
+  // copy for each group of bits. Each decision registers the smallest position of the word
+  // for both outcomes, the SRAM words store it beside the entries, and the selects of the
+  // flip-flop levels are formed in the cycle before the read, so no stage decodes order
+  // bits between a read and its compare.
 
   localparam logic [1:0] ROW     = 2'd1;
   localparam logic [1:0] DRAINED = 2'd3;
@@ -62,17 +68,14 @@ module heap_pipeline (
   logic         valid3;
   logic         valid4;
   logic         valid5;
-  logic         write1;   // level l takes a new node value
+  logic         write1;   // flip-flop level l takes a new node value
   logic         write2;
-  logic         write3;
-  logic         write4;
-  logic         write5;
   logic [1:0]   node1;    // node within level l of the op in stage l
   logic [3:0]   node2;
   logic [5:0]   node3;
   logic [7:0]   node4;
   logic [3:0]   node5;    // positions within levels 4 and 5
-  logic [1:0]   node6;    // position within level 5 in the cycle after stage 5
+  logic [3:0]   pick1;    // one-hot node1
   logic [113:0] entry1;   // entry of the op in stage 1 and of its level 1 write
   logic [113:0] entry23;  // stages 2 and 3, and the level 2 write
   logic [113:0] entry45;  // stages 4 and 5, and the level 3 and 4 writes
@@ -80,19 +83,23 @@ module heap_pipeline (
   logic [113:0] root;
   logic [113:0] level1_entry [4];
   logic [5:0]   level1_order;
+  logic [461:0] level1_word;
   logic [113:0] level2_entry [16];
   logic [5:0]   level2_order [4];
-  logic [461:0] level1_word;
-  logic [113:0] level1_view [4];
-  logic [3:0]   pick1;    // one-hot node1 and node2[3:2]
-  logic [3:0]   pick2;
+  logic [461:0] level2_word [4];
   logic [3:0]   level3_first;
+  logic [113:0] level3_read;
+  logic [113:0] level3_forward;
   logic [113:0] level3_smallest;
   logic [461:0] level3_held;
   logic [3:0]   level4_first;
+  logic [113:0] level4_read;
+  logic [113:0] level4_forward;
   logic [113:0] level4_smallest;
   logic [461:0] level4_held;
   logic [3:0]   level5_first;
+  logic [113:0] level5_read;
+  logic [113:0] level5_forward;
   logic [113:0] level5_smallest;
   logic [461:0] level5_held;
   logic         level3_pending;
@@ -101,56 +108,101 @@ module heap_pipeline (
 
   assign level1_word = {level1_order, level1_entry[3], level1_entry[2], level1_entry[1], level1_entry[0]};
 
+  assign level3_smallest = level3_read | level3_forward;
+  assign level4_smallest = level4_read | level4_forward;
+  assign level5_smallest = level5_read | level5_forward;
+
+  for (genvar w = 0; w < 4; w++) begin : level2_word_of
+    assign level2_word[w] = {level2_order[w], level2_entry[4*w + 3], level2_entry[4*w + 2],
+                             level2_entry[4*w + 1], level2_entry[4*w]};
+  end
+
   // STAGE UNITS
-  // Ops start only in every second cycle, so stages l and l+1 never hold ops together, and
-  // stages 2 and 3 share one unit, as do stages 4 and 5. Each level finds the smallest child
-  // of the word it gives out, and an SRAM level gives out nothing except in the cycle after a
-  // read, so the outputs of two levels are ORed.
+  // Stages 2 and 3 each have a unit beside the macros they read. Ops start only in every
+  // second cycle, so stages 4 and 5 never hold ops together and share one unit. Level 5
+  // gives out nothing except in the cycle after a read, so stage 5 sees no child.
   logic [3:0]   first0;
   logic [3:0]   first1;
-  logic [3:0]   first23;
-  logic [3:0]   first45;
   logic [1:0]   child0;
   logic [1:0]   child1;
-  logic [1:0]   child23;
+  logic [1:0]   child2;
+  logic [1:0]   child3;
   logic [1:0]   child45;
   logic [113:0] smallest0;
   logic [113:0] smallest1;
-  logic [113:0] smallest23;
-  logic [113:0] smallest45;
   logic         descend0;
   logic         descend1;
-  logic         descend23;
+  logic         descend2;
+  logic         descend3;
   logic         descend45;
   logic [5:0]   entry_order1;
-  logic [5:0]   entry_order23;
+  logic [5:0]   entry_order2;
+  logic [5:0]   entry_order3;
   logic [5:0]   entry_order45;
   logic [5:0]   child_order1;
-  logic [5:0]   child_order23;
+  logic [5:0]   child_order2;
+  logic [5:0]   child_order3;
   logic [5:0]   child_order45;
-  logic [461:0] level2_word;
+  logic [3:0]   entry_first1;
+  logic [3:0]   entry_first2;
+  logic [3:0]   entry_first3;
+  logic [3:0]   entry_first45;
+  logic [3:0]   child_first1;
+  logic [3:0]   child_first2;
+  logic [3:0]   child_first3;
+  logic [3:0]   child_first45;
+  logic         entry_leads1;
+  logic         entry_leads2;
+  logic         child_leads1;
+  logic         child_leads2;
+  logic [1:0]   position45;
+  logic [461:0] node_word2;
+  logic [461:0] node_word45;
   logic [113:0] op_entry;
 
   assign op_entry = op_pop ? {DRAINED, 112'd0} : {ROW, op_key, op_locator};
 
-  assign first23 = level3_first | level4_first;
-  assign first45 = level5_first;
-  assign smallest23 = level3_smallest | level4_smallest;
-  assign smallest45 = level5_smallest;
-
   assign child0 = {first0[3] | first0[2], first0[3] | first0[1]};
   assign child1 = {first1[3] | first1[2], first1[3] | first1[1]};
-  assign child23 = {first23[3] | first23[2], first23[3] | first23[1]};
-  assign child45 = {first45[3] | first45[2], first45[3] | first45[1]};
+  assign child2 = {level3_first[3] | level3_first[2], level3_first[3] | level3_first[1]};
+  assign child3 = {level4_first[3] | level4_first[2], level4_first[3] | level4_first[1]};
+  assign child45 = {level5_first[3] | level5_first[2], level5_first[3] | level5_first[1]};
 
-  heap_stage u_stage0 (
-    .entry       (op_entry),
-    .smallest    (smallest0),
-    .position    (2'd0),
-    .node_word   ('0),
-    .descend     (descend0),
-    .entry_order (),
-    .child_order ()
+  // The sibling words of stages 2, 4 and 5 are selected by flip-flops set a cycle early,
+  // one set for each group of bits, which synthesis keeps apart. Stage 4 runs in the
+  // cycles with slot high and stage 5 in the others, so the phase of slot picks the word
+  // of the shared unit.
+  localparam int WORD_GROUPS = 8;
+
+  logic [3:0] word2_select [WORD_GROUPS];   // one-hot level 2 word
+  logic       word45_level4 [WORD_GROUPS];
+  logic       word45_level5 [WORD_GROUPS];
+
+  for (genvar g = 0; g < WORD_GROUPS; g++) begin : word_select
+    (* keep *) always_ff @(posedge clk) begin
+      word2_select[g] <= pick1;
+      word45_level4[g] <= ~slot;
+      word45_level5[g] <= slot;
+    end
+  end
+
+  always_ff @(posedge clk)
+    position45 <= slot ? child45 : child3;
+
+  always_comb
+    for (int i = 0; i < 462; i++) begin
+      node_word2[i] = 1'b0;
+      for (int w = 0; w < 4; w++)
+        node_word2[i] = node_word2[i] | (word2_select[i*WORD_GROUPS/462][w] & level2_word[w][i]);
+      node_word45[i] = (word45_level4[i*WORD_GROUPS/462] & level4_held[i])
+                     | (word45_level5[i*WORD_GROUPS/462] & level5_held[i]);
+    end
+
+  // The root has no siblings, so stage 0 only compares.
+  heap_compare u_stage0 (
+    .a    (smallest0),
+    .b    (op_entry),
+    .less (descend0)
   );
 
   heap_stage u_stage1 (
@@ -160,27 +212,53 @@ module heap_pipeline (
     .node_word   (level1_word),
     .descend     (descend1),
     .entry_order (entry_order1),
-    .child_order (child_order1)
+    .child_order (child_order1),
+    .entry_first (entry_first1),
+    .child_first (child_first1),
+    .entry_leads (entry_leads1),
+    .child_leads (child_leads1)
   );
 
-  heap_stage u_stage23 (
+  heap_stage u_stage2 (
     .entry       (entry23),
-    .smallest    (smallest23),
-    .position    (valid2 ? node2[1:0] : node3[1:0]),
-    .node_word   (({462{valid2}} & level2_word) | ({462{valid3}} & level3_held)),
-    .descend     (descend23),
-    .entry_order (entry_order23),
-    .child_order (child_order23)
+    .smallest    (level3_smallest),
+    .position    (node2[1:0]),
+    .node_word   (node_word2),
+    .descend     (descend2),
+    .entry_order (entry_order2),
+    .child_order (child_order2),
+    .entry_first (entry_first2),
+    .child_first (child_first2),
+    .entry_leads (entry_leads2),
+    .child_leads (child_leads2)
+  );
+
+  heap_stage u_stage3 (
+    .entry       (entry23),
+    .smallest    (level4_smallest),
+    .position    (node3[1:0]),
+    .node_word   (level3_held),
+    .descend     (descend3),
+    .entry_order (entry_order3),
+    .child_order (child_order3),
+    .entry_first (entry_first3),
+    .child_first (child_first3),
+    .entry_leads (),
+    .child_leads ()
   );
 
   heap_stage u_stage45 (
     .entry       (entry45),
-    .smallest    (smallest45),
-    .position    (valid4 ? node4[1:0] : node5[1:0]),
-    .node_word   (({462{valid4}} & level4_held) | ({462{valid5}} & level5_held)),
+    .smallest    (level5_smallest),
+    .position    (position45),
+    .node_word   (node_word45),
     .descend     (descend45),
     .entry_order (entry_order45),
-    .child_order (child_order45)
+    .child_order (child_order45),
+    .entry_first (entry_first45),
+    .child_first (child_first45),
+    .entry_leads (),
+    .child_leads ()
   );
 
   // PIPELINE REGISTERS
@@ -204,31 +282,23 @@ module heap_pipeline (
       valid5 <= 1'b0;
       write1 <= 1'b0;
       write2 <= 1'b0;
-      write3 <= 1'b0;
-      write4 <= 1'b0;
-      write5 <= 1'b0;
     end else begin
       valid1 <= accept & descend0 & ~clearing;
       valid2 <= valid1 & descend1 & ~clearing;
-      valid3 <= valid2 & descend23 & ~clearing;
-      valid4 <= valid3 & descend23 & ~clearing;
+      valid3 <= valid2 & descend2 & ~clearing;
+      valid4 <= valid3 & descend3 & ~clearing;
       valid5 <= valid4 & descend45 & ~clearing;
       write1 <= valid1;
       write2 <= valid2;
-      write3 <= valid3;
-      write4 <= valid4;
-      write5 <= valid5;
     end
 
   always_ff @(posedge clk) begin
     pick1 <= first0;
-    pick2 <= pick1;
     node1 <= child0;
     node2 <= {node1, child1};
-    node3 <= {node2, child23};
-    node4 <= {node3, child23};
+    node3 <= {node2, child2};
+    node4 <= {node3, child3};
     node5 <= {node4[1:0], child45};
-    node6 <= node5[1:0];
   end
 
   logic entry1_clk;
@@ -267,22 +337,36 @@ module heap_pipeline (
 
   // DECISION REGISTERS
   // One set for each unit, holding the smallest child, whether it moves up, and the order
-  // bits for either outcome. Stage 5 has no children, so its unit keeps the entry itself,
-  // whose register is reloaded before the level 5 write, and its decision is not used.
+  // bits and smallest position for either outcome. Stage 5 has no children, so its unit
+  // keeps the entry itself, whose register is reloaded before the level 5 write, and its
+  // decision is not used.
   logic [113:0] decided1_child;
-  logic [113:0] decided23_child;
+  logic [113:0] decided2_child;
+  logic [113:0] decided3_child;
   logic [113:0] decided45_child;
   logic         decided1_descend;
-  logic         decided23_descend;
+  logic         decided2_descend;
+  logic         decided3_descend;
   logic         decided45_descend;
   logic [5:0]   decided1_entry_order;
-  logic [5:0]   decided23_entry_order;
+  logic [5:0]   decided2_entry_order;
+  logic [5:0]   decided3_entry_order;
   logic [5:0]   decided45_entry_order;
   logic [5:0]   decided1_child_order;
-  logic [5:0]   decided23_child_order;
+  logic [5:0]   decided2_child_order;
+  logic [5:0]   decided3_child_order;
   logic [5:0]   decided45_child_order;
+  logic [3:0]   decided1_entry_first;
+  logic [3:0]   decided2_entry_first;
+  logic [3:0]   decided3_entry_first;
+  logic [3:0]   decided45_entry_first;
+  logic [3:0]   decided1_child_first;
+  logic [3:0]   decided2_child_first;
+  logic [3:0]   decided3_child_first;
+  logic [3:0]   decided45_child_first;
   logic         decided1_clk;
-  logic         decided23_clk;
+  logic         decided2_clk;
+  logic         decided3_clk;
   logic         decided45_clk;
 
   clock_gate u_decided1_gate (
@@ -292,11 +376,18 @@ module heap_pipeline (
     .gated_clk   (decided1_clk)
   );
 
-  clock_gate u_decided23_gate (
+  clock_gate u_decided2_gate (
     .clk         (clk),
-    .enable      (valid2 | valid3),
+    .enable      (valid2),
     .test_enable (scan_en),
-    .gated_clk   (decided23_clk)
+    .gated_clk   (decided2_clk)
+  );
+
+  clock_gate u_decided3_gate (
+    .clk         (clk),
+    .enable      (valid3),
+    .test_enable (scan_en),
+    .gated_clk   (decided3_clk)
   );
 
   clock_gate u_decided45_gate (
@@ -311,44 +402,107 @@ module heap_pipeline (
     decided1_descend <= descend1;
     decided1_entry_order <= entry_order1;
     decided1_child_order <= child_order1;
+    decided1_entry_first <= entry_first1;
+    decided1_child_first <= child_first1;
   end
 
-  always_ff @(posedge decided23_clk) begin
-    decided23_child <= smallest23;
-    decided23_descend <= descend23;
-    decided23_entry_order <= entry_order23;
-    decided23_child_order <= child_order23;
+  always_ff @(posedge decided2_clk) begin
+    decided2_child <= level3_smallest;
+    decided2_descend <= descend2;
+    decided2_entry_order <= entry_order2;
+    decided2_child_order <= child_order2;
+    decided2_entry_first <= entry_first2;
+    decided2_child_first <= child_first2;
+  end
+
+  always_ff @(posedge decided3_clk) begin
+    decided3_child <= level4_smallest;
+    decided3_descend <= descend3;
+    decided3_entry_order <= entry_order3;
+    decided3_child_order <= child_order3;
+    decided3_entry_first <= entry_first3;
+    decided3_child_first <= child_first3;
   end
 
   always_ff @(posedge decided45_clk) begin
-    decided45_child <= valid5 ? entry45 : smallest45;
+    decided45_child <= valid5 ? entry45 : level5_smallest;
     decided45_descend <= descend45;
     decided45_entry_order <= entry_order45;
     decided45_child_order <= child_order45;
+    decided45_entry_first <= entry_first45;
+    decided45_child_first <= child_first45;
   end
 
-  // NEW NODE VALUES
-  // Each is zero outside its write cycle, which the clear sequencer relies on.
-  logic [113:0] level1_value;
-  logic [113:0] level2_value;
-  logic [113:0] level3_value;
-  logic [113:0] level4_value;
-  logic [5:0]   decided1_order;
-  logic [5:0]   decided23_order;
-  logic [5:0]   decided45_order;
-
-  assign level1_value = ({114{write1 & decided1_descend}} & decided1_child)
-                      | ({114{write1 & ~decided1_descend}} & entry1);
-  assign level2_value = ({114{write2 & decided23_descend}} & decided23_child)
-                      | ({114{write2 & ~decided23_descend}} & entry23);
-  assign level3_value = ({114{write3 & decided23_descend}} & decided23_child)
-                      | ({114{write3 & ~decided23_descend}} & entry45);
-  assign level4_value = ({114{write4 & decided45_descend}} & decided45_child)
-                      | ({114{write4 & ~decided45_descend}} & entry45);
+  logic [5:0] decided1_order;
+  logic [5:0] decided2_order;
+  logic [5:0] decided3_order;
+  logic [5:0] decided45_order;
+  logic [3:0] decided1_first;
+  logic [3:0] decided2_first;
+  logic [3:0] decided3_first;
+  logic [3:0] decided45_first;
 
   assign decided1_order = decided1_descend ? decided1_child_order : decided1_entry_order;
-  assign decided23_order = decided23_descend ? decided23_child_order : decided23_entry_order;
+  assign decided2_order = decided2_descend ? decided2_child_order : decided2_entry_order;
+  assign decided3_order = decided3_descend ? decided3_child_order : decided3_entry_order;
   assign decided45_order = decided45_descend ? decided45_child_order : decided45_entry_order;
+  assign decided1_first = decided1_descend ? decided1_child_first : decided1_entry_first;
+  assign decided2_first = decided2_descend ? decided2_child_first : decided2_entry_first;
+  assign decided3_first = decided3_descend ? decided3_child_first : decided3_entry_first;
+  assign decided45_first = decided45_descend ? decided45_child_first : decided45_entry_first;
+
+  // NEW NODE VALUES
+  // Each is zero outside its write cycle, which the clear sequencer relies on. The selects
+  // are set with the decision, one pair for each group of bits.
+  localparam int VALUE_GROUPS = 4;
+
+  logic [113:0]            level1_value;
+  logic [113:0]            level2_value;
+  logic [113:0]            level3_value;
+  logic [113:0]            level4_value;
+  logic [VALUE_GROUPS-1:0] level1_take_child;
+  logic [VALUE_GROUPS-1:0] level1_take_entry;
+  logic [VALUE_GROUPS-1:0] level2_take_child;
+  logic [VALUE_GROUPS-1:0] level2_take_entry;
+  logic [VALUE_GROUPS-1:0] level3_take_child;
+  logic [VALUE_GROUPS-1:0] level3_take_entry;
+  logic [VALUE_GROUPS-1:0] level4_take_child;
+  logic [VALUE_GROUPS-1:0] level4_take_entry;
+
+  for (genvar g = 0; g < VALUE_GROUPS; g++) begin : value_select
+    (* keep *) always_ff @(posedge clk)
+      if (!rst_n) begin
+        level1_take_child[g] <= 1'b0;
+        level1_take_entry[g] <= 1'b0;
+        level2_take_child[g] <= 1'b0;
+        level2_take_entry[g] <= 1'b0;
+        level3_take_child[g] <= 1'b0;
+        level3_take_entry[g] <= 1'b0;
+        level4_take_child[g] <= 1'b0;
+        level4_take_entry[g] <= 1'b0;
+      end else begin
+        level1_take_child[g] <= valid1 & descend1;
+        level1_take_entry[g] <= valid1 & ~descend1;
+        level2_take_child[g] <= valid2 & descend2;
+        level2_take_entry[g] <= valid2 & ~descend2;
+        level3_take_child[g] <= valid3 & descend3;
+        level3_take_entry[g] <= valid3 & ~descend3;
+        level4_take_child[g] <= valid4 & descend45;
+        level4_take_entry[g] <= valid4 & ~descend45;
+      end
+  end
+
+  always_comb
+    for (int i = 0; i < 114; i++) begin
+      level1_value[i] = (level1_take_child[i*VALUE_GROUPS/114] & decided1_child[i])
+                      | (level1_take_entry[i*VALUE_GROUPS/114] & entry1[i]);
+      level2_value[i] = (level2_take_child[i*VALUE_GROUPS/114] & decided2_child[i])
+                      | (level2_take_entry[i*VALUE_GROUPS/114] & entry23[i]);
+      level3_value[i] = (level3_take_child[i*VALUE_GROUPS/114] & decided3_child[i])
+                      | (level3_take_entry[i*VALUE_GROUPS/114] & entry45[i]);
+      level4_value[i] = (level4_take_child[i*VALUE_GROUPS/114] & decided45_child[i])
+                      | (level4_take_entry[i*VALUE_GROUPS/114] & entry45[i]);
+    end
 
   // ROOT
   logic         root_clk;
@@ -397,20 +551,6 @@ module heap_pipeline (
       stored <= level1_value | {{2{drained}}, 112'd0};
 
     assign level1_entry[j] = stored;
-    assign level1_view[j] = update ? level1_value : stored;
-  end
-
-  // Stage 0 reads level 1 in the cycle in which the op ahead writes it.
-  heap_smallest u_level1_smallest (
-    .enable (1'b1),
-    .order  (write1 ? decided1_order : level1_order),
-    .first  (first0)
-  );
-
-  always_comb begin
-    smallest0 = '0;
-    for (int j = 0; j < 4; j++)
-      smallest0 = smallest0 | ({114{first0[j]}} & level1_view[j]);
   end
 
   logic level1_order_clk;
@@ -425,12 +565,54 @@ module heap_pipeline (
   always_ff @(posedge level1_order_clk)
     level1_order <= decided1_order | {6{clear_busy}};
 
+  // STAGE 0 SELECT
+  // first0 is the smallest position of level 1 as stage 0 sees it, the bypass of the op
+  // ahead included. It is formed a cycle early: from the decision of stage 1 when an op is
+  // there, since that op writes level 1 in the next cycle, and otherwise from the word as it
+  // stands after this cycle. A cleared word has its smallest entry at position 0.
+  localparam int ROOT_GROUPS = 6;
+
+  logic [3:0]             first0_next;
+  logic [3:0]             level1_new_first;
+  logic [ROOT_GROUPS-1:0] take_child0;   // the node written in this cycle, with the child
+  logic [ROOT_GROUPS-1:0] take_entry0;   // the node written in this cycle, with the entry
+  logic [3:0]             take_node0 [ROOT_GROUPS];
+
+  assign level1_new_first = descend1 ? child_first1 : entry_first1;
+
+  always_comb
+    if (valid1)
+      first0_next = level1_new_first;
+    else if (clear_busy)
+      first0_next = 4'b0001;
+    else if (write1)
+      first0_next = decided1_first;
+    else
+      first0_next = first0;
+
+  always_ff @(posedge clk)
+    first0 <= first0_next;
+
+  for (genvar g = 0; g < ROOT_GROUPS; g++) begin : root_select
+    (* keep *) always_ff @(posedge clk) begin
+      take_child0[g] <= valid1 & descend1 & child_leads1;
+      take_entry0[g] <= valid1 & ~descend1 & entry_leads1;
+      take_node0[g] <= first0_next & ~({4{valid1}} & pick1);
+    end
+  end
+
+  always_comb
+    for (int i = 0; i < 114; i++) begin
+      smallest0[i] = (take_child0[i*ROOT_GROUPS/114] & decided1_child[i])
+                   | (take_entry0[i*ROOT_GROUPS/114] & entry1[i]);
+      for (int j = 0; j < 4; j++)
+        smallest0[i] = smallest0[i] | (take_node0[i*ROOT_GROUPS/114][j] & level1_entry[j][i]);
+    end
+
   // LEVEL 2
   logic [3:0] level2_target;
-  logic       level2_hit;
 
   assign level2_target = node3[5:2];
-  assign level2_hit = write2 & level2_target[3:2] == node1;
 
   for (genvar j = 0; j < 16; j++) begin : level2_node
     logic [113:0] stored;
@@ -464,47 +646,80 @@ module heap_pipeline (
     );
 
     always_ff @(posedge order_clk)
-      stored <= decided23_order | {6{clear_busy}};
+      stored <= decided2_order | {6{clear_busy}};
 
     assign level2_order[w] = stored;
   end
 
-  // Stage 1 reads the children of its node in the cycle in which the op ahead writes level 2.
-  logic [5:0]   level2_pick_order;
-  logic [113:0] level2_view [4];
+  // STAGE 1 SELECT
+  // Stage 1 reads the children of its node in the cycle in which the op ahead, then in
+  // stage 2, writes one of them. Its smallest child is prepared in the cycle of stage 0:
+  // the smallest entry of the word that stage 0 picks, leaving out the node that the op
+  // ahead writes when its write lands there, is registered, and stage 1 takes it unless the
+  // new value comes first. Otherwise the smallest of the nodes left is the smallest of the
+  // new word, because the order bits agree with the entries. Level 2 is not written in the
+  // cycle of stage 0, and an op that meets a clear stops there, so the stored word is the
+  // one read.
+  localparam int LEVEL2_GROUPS = 4;
+
+  logic                     level2_hit_next;
+  logic [3:0]               level2_bypass_next;
+  logic [3:0]               level2_bypass;     // one-hot node of the write that lands in the word read
+  logic                     level2_new_leads;
+  logic [5:0]               word1_order;
+  logic [3:0]               word1_rest_next;
+  logic [3:0]               word1_rest;        // smallest of the nodes that the write leaves
+  logic [113:0]             word1_best_next;
+  logic [113:0]             word1_best;
+  logic [LEVEL2_GROUPS-1:0] take_child1;
+  logic [LEVEL2_GROUPS-1:0] take_entry1;
+  logic [LEVEL2_GROUPS-1:0] take_rest1;
+
+  assign level2_hit_next = valid2 & node2[3:2] == child0;
+  assign level2_bypass_next = {4{level2_hit_next}} & (4'b0001 << node2[1:0]);
+  assign level2_new_leads = level2_hit_next & (descend2 ? child_leads2 : entry_leads2);
 
   always_comb begin
-    level2_pick_order = '0;
+    word1_order = '0;
     for (int w = 0; w < 4; w++)
-      level2_pick_order = level2_pick_order | ({6{pick1[w]}} & level2_order[w]);
+      word1_order = word1_order | ({6{first0[w]}} & level2_order[w]);
   end
 
-  heap_smallest u_level2_smallest (
-    .enable (1'b1),
-    .order  (level2_hit ? decided23_order : level2_pick_order),
-    .first  (first1)
+  heap_smallest u_word1_rest (
+    .order   (word1_order),
+    .exclude (level2_bypass_next),
+    .first   (word1_rest_next)
   );
 
   always_comb begin
-    smallest1 = '0;
-    for (int j = 0; j < 4; j++) begin
-      level2_view[j] = '0;
-      for (int w = 0; w < 4; w++)
-        level2_view[j] = level2_view[j] | ({114{pick1[w]}} & level2_entry[4*w + j]);
-      if (level2_hit && level2_target[1:0] == 2'(j))
-        level2_view[j] = level2_value;
-      smallest1 = smallest1 | ({114{first1[j]}} & level2_view[j]);
-    end
+    word1_best_next = '0;
+    for (int w = 0; w < 4; w++)
+      for (int j = 0; j < 4; j++)
+        word1_best_next = word1_best_next | ({114{first0[w] & word1_rest_next[j]}} & level2_entry[4*w + j]);
   end
 
-  // Stage 2 reads the word of its node.
-  always_comb begin
-    level2_word = '0;
-    for (int w = 0; w < 4; w++)
-      level2_word = level2_word | ({462{pick2[w]}} & {level2_order[w], level2_entry[4*w + 3],
-                                                      level2_entry[4*w + 2], level2_entry[4*w + 1],
-                                                      level2_entry[4*w]});
+  always_ff @(posedge clk) begin
+    level2_bypass <= level2_bypass_next;
+    word1_rest <= word1_rest_next;
+    word1_best <= word1_best_next;
   end
+
+  for (genvar g = 0; g < LEVEL2_GROUPS; g++) begin : level2_select
+    (* keep *) always_ff @(posedge clk) begin
+      take_child1[g] <= level2_new_leads & descend2;
+      take_entry1[g] <= level2_new_leads & ~descend2;
+    end
+
+    assign take_rest1[g] = ~take_child1[g] & ~take_entry1[g];
+  end
+
+  assign first1 = ({4{take_rest1[0]}} & word1_rest) | ({4{~take_rest1[0]}} & level2_bypass);
+
+  always_comb
+    for (int i = 0; i < 114; i++)
+      smallest1[i] = (take_child1[i*LEVEL2_GROUPS/114] & decided2_child[i])
+                   | (take_entry1[i*LEVEL2_GROUPS/114] & entry23[i])
+                   | (take_rest1[i*LEVEL2_GROUPS/114] & word1_best[i]);
 
   // LEVEL 3
   // Levels 3 and 4 clear all 64 words in the first 64 cycles of the clear.
@@ -512,24 +727,26 @@ module heap_pipeline (
     .ADDRESS_BITS (6),
     .FIRST_INDEX  (21)
   ) u_level3 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .read            (valid1),
-    .read_address    ({2'd0, node1, child1}),
-    .capture         (valid2),
-    .capture_address ({2'd0, node2}),
-    .update          (write3),
-    .position        (node4[3:2]),
-    .value           (level3_value),
-    .order           (decided23_order),
-    .clear_load      (clear_busy & clear_count[7:6] == 2'd0),
-    .clear_address   (clear_count[5:0]),
-    .clear_limit     (clear_limit),
-    .read_first      (level3_first),
-    .read_smallest   (level3_smallest),
-    .held_word       (level3_held),
-    .write_pending   (level3_pending)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .read             (valid1),
+    .read_address     ({2'd0, node1, child1}),
+    .capture          (valid2),
+    .capture_address  ({2'd0, node2}),
+    .decide           (valid3),
+    .decide_position  (node3[1:0]),
+    .value            (level3_value),
+    .order            (decided3_order),
+    .first            (decided3_first),
+    .clear_load       (clear_busy & clear_count[7:6] == 2'd0),
+    .clear_address    (clear_count[5:0]),
+    .clear_limit      (clear_limit),
+    .read_first       (level3_first),
+    .read_smallest    (level3_read),
+    .forward_smallest (level3_forward),
+    .held_word        (level3_held),
+    .write_pending    (level3_pending)
   );
 
   // LEVEL 4
@@ -537,24 +754,26 @@ module heap_pipeline (
     .ADDRESS_BITS (6),
     .FIRST_INDEX  (85)
   ) u_level4 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .read            (valid2),
-    .read_address    ({node2, child23}),
-    .capture         (valid3),
-    .capture_address (node3),
-    .update          (write4),
-    .position        (node5[3:2]),
-    .value           (level4_value),
-    .order           (decided45_order),
-    .clear_load      (clear_busy & clear_count[7:6] == 2'd0),
-    .clear_address   (clear_count[5:0]),
-    .clear_limit     (clear_limit),
-    .read_first      (level4_first),
-    .read_smallest   (level4_smallest),
-    .held_word       (level4_held),
-    .write_pending   (level4_pending)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .read             (valid2),
+    .read_address     ({node2, child2}),
+    .capture          (valid3),
+    .capture_address  (node3),
+    .decide           (valid4),
+    .decide_position  (node4[1:0]),
+    .value            (level4_value),
+    .order            (decided45_order),
+    .first            (decided45_first),
+    .clear_load       (clear_busy & clear_count[7:6] == 2'd0),
+    .clear_address    (clear_count[5:0]),
+    .clear_limit      (clear_limit),
+    .read_first       (level4_first),
+    .read_smallest    (level4_read),
+    .forward_smallest (level4_forward),
+    .held_word        (level4_held),
+    .write_pending    (level4_pending)
   );
 
   // LEVEL 5
@@ -562,24 +781,26 @@ module heap_pipeline (
     .ADDRESS_BITS (8),
     .FIRST_INDEX  (341)
   ) u_level5 (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .read            (valid3),
-    .read_address    ({node3, child23}),
-    .capture         (valid4),
-    .capture_address (node4),
-    .update          (write5),
-    .position        (node6),
-    .value           (decided45_child),
-    .order           (decided45_entry_order),
-    .clear_load      (clear_busy),
-    .clear_address   (clear_count),
-    .clear_limit     (clear_limit),
-    .read_first      (level5_first),
-    .read_smallest   (level5_smallest),
-    .held_word       (level5_held),
-    .write_pending   (level5_pending)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .scan_en          (scan_en),
+    .read             (valid3),
+    .read_address     ({node3, child3}),
+    .capture          (valid4),
+    .capture_address  (node4),
+    .decide           (valid5),
+    .decide_position  (node5[1:0]),
+    .value            (decided45_child),
+    .order            (decided45_entry_order),
+    .first            (decided45_entry_first),
+    .clear_load       (clear_busy),
+    .clear_address    (clear_count),
+    .clear_limit      (clear_limit),
+    .read_first       (level5_first),
+    .read_smallest    (level5_read),
+    .forward_smallest (level5_forward),
+    .held_word        (level5_held),
+    .write_pending    (level5_pending)
   );
 
   // STATUS

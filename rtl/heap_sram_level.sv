@@ -10,15 +10,17 @@ module heap_sram_level #(
   input  logic [ADDRESS_BITS-1:0] read_address,
   input  logic                    capture,          // the stage one level up takes the word read
   input  logic [ADDRESS_BITS-1:0] capture_address,
-  input  logic                    update,           // one node takes a new value, the word is written
-  input  logic [1:0]              position,
+  input  logic                    decide,           // the stage of this level decides a node
+  input  logic [1:0]              decide_position,  // and that node takes its new value in the next cycle
   input  logic [113:0]            value,
   input  logic [5:0]              order,
+  input  logic [3:0]              first,            // smallest position of the updated word, one-hot
   input  logic                    clear_load,
   input  logic [ADDRESS_BITS-1:0] clear_address,
   input  logic [10:0]             clear_limit,
   output logic [3:0]              read_first,       // smallest child of the word read, one-hot
-  output logic [113:0]            read_smallest,
+  output logic [113:0]            read_smallest,    // smallest child from the macros
+  output logic [113:0]            forward_smallest, // smallest child from the word register
   output logic [461:0]            held_word,
   output logic                    write_pending
 );
@@ -31,26 +33,52 @@ module heap_sram_level #(
   localparam int BANKS     = ADDRESS_BITS == 6 ? 2 : 4;
   localparam int PER_BANK  = 4 / BANKS;
   localparam int BANK_BITS = 512 / BANKS;
+  localparam int GROUPS    = 4;
 
   logic [113:0]            held_entry [4];
   logic [5:0]              held_order;
+  logic [3:0]              held_first;
   logic [ADDRESS_BITS-1:0] held_address;
   logic [113:0]            write_entry [4];
   logic [5:0]              write_order;
+  logic [3:0]              write_first;
   logic [113:0]            macro_entry [4];
-  logic [113:0]            read_entry [4];
-  logic [3:0]              read_select;
+  logic [3:0]              macro_first;
   logic [5:0]              macro_order;
+  logic [113:0]            macro_pick [4];   // select of each entry bit, from the macro's own copies
   logic                    clear_write;
-  logic                    take_held;
-  logic                    take_macro;
+  logic                    update;           // one node takes a new value, the word is written
+  logic [3:0]              update_node [GROUPS];
+  logic                    hit;
+  logic [GROUPS-1:0]       take_held;        // one copy for each group of bits
+  logic [BANKS-1:0]        take_macro;       // one copy for each bank
 
   assign held_word = {held_order, held_entry[3], held_entry[2], held_entry[1], held_entry[0]};
+
+  // UPDATE
+  // The one-hot node that takes the new value selects 114 bits in three places, so it is
+  // registered with the decision, one copy for each group of bits, kept apart in synthesis.
+  always_ff @(posedge clk)
+    if (!rst_n)
+      update <= 1'b0;
+    else
+      update <= decide;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : update_select
+    (* keep *) always_ff @(posedge clk)
+      if (!rst_n)
+        update_node[g] <= '0;
+      else
+        update_node[g] <= {4{decide}} & (4'b0001 << decide_position);
+  end
+
   assign write_order = update ? order : held_order;
+  assign write_first = update ? first : held_first;
 
   // MACROS
-  // Each macro keeps a copy of the order bits beside its entries, so that the smallest child
-  // is decoded next to each macro's read data.
+  // Bank 0 keeps the order bits beside its entries. The spare bits of every bank hold copies
+  // of the one-hot smallest position of its own entries, so that the smallest child is
+  // selected straight from the read data, each copy driving one group of entry bits.
   logic [ADDRESS_BITS-1:0] macro_address;
   logic                    macro_enable;
   logic                    macro_store;
@@ -60,16 +88,21 @@ module heap_sram_level #(
   assign macro_address = macro_store ? held_address : read_address;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
+    localparam int START  = 114 * PER_BANK + (b == 0 ? 6 : 0);
+    localparam int COPIES = (BANK_BITS - START) / PER_BANK;
+
     logic [BANK_BITS-1:0] read_data;
     logic [BANK_BITS-1:0] write_data;
-    logic [5:0]           read_order;
-    logic [3:0]           first;
 
     always_comb begin
       write_data = '0;
-      for (int e = 0; e < PER_BANK; e++)
+      for (int e = 0; e < PER_BANK; e++) begin
         write_data[114*e +: 114] = write_entry[PER_BANK*b + e];
-      write_data[114*PER_BANK +: 6] = write_order;
+        for (int c = 0; c < COPIES; c++)
+          write_data[START + PER_BANK*c + e] = write_first[PER_BANK*b + e];
+      end
+      if (b == 0)
+        write_data[114*PER_BANK +: 6] = write_order;
     end
 
     if (BANKS == 2) begin : wide
@@ -92,22 +125,24 @@ module heap_sram_level #(
       );
     end
 
-    assign read_order = ({6{take_held}} & write_order) | ({6{take_macro}} & read_data[114*PER_BANK +: 6]);
-
-    heap_smallest u_smallest (
-      .enable (take_held | take_macro),
-      .order  (read_order),
-      .first  (first)
-    );
+    // Synthesis keeps the copies apart, so that each bank's selects start at its own flop.
+    (* keep *) always_ff @(posedge clk)
+      if (!rst_n)
+        take_macro[b] <= 1'b0;
+      else
+        take_macro[b] <= read & ~hit;
 
     for (genvar e = 0; e < PER_BANK; e++) begin : place
       assign macro_entry[PER_BANK*b + e] = read_data[114*e +: 114];
-      assign read_select[PER_BANK*b + e] = first[PER_BANK*b + e];
+      assign macro_first[PER_BANK*b + e] = read_data[START + e];
+
+      for (genvar i = 0; i < 114; i++) begin : pick
+        assign macro_pick[PER_BANK*b + e][i] = take_macro[b] & read_data[START + PER_BANK*(i*COPIES/114) + e];
+      end
     end
 
     if (b == 0) begin : copy
       assign macro_order = read_data[114*PER_BANK +: 6];
-      assign read_first = first;
     end
   end
 
@@ -120,35 +155,36 @@ module heap_sram_level #(
   assign write_pending = macro_store;
 
   // FORWARDING
-  // The read outputs are zero except in the cycle after a read, so a stage unit takes the
-  // outputs of the levels it serves with an OR.
-  logic hit;
+  // The read outputs are zero except in the cycle after a read. The smallest child from the
+  // word register leaves on its own port and the stage ORs it in, so that synthesis keeps
+  // the select of the macro data shallow.
+  logic from_macro;
 
   assign hit = read_address == held_address;
+  assign from_macro = capture & take_macro[0];
 
-  always_ff @(posedge clk)
-    if (!rst_n) begin
-      take_held <= 1'b0;
-      take_macro <= 1'b0;
-    end else begin
-      take_held <= read & hit;
-      take_macro <= read & ~hit;
-    end
+  for (genvar g = 0; g < GROUPS; g++) begin : forward_select
+    (* keep *) always_ff @(posedge clk)
+      if (!rst_n)
+        take_held[g] <= 1'b0;
+      else
+        take_held[g] <= read & hit;
+  end
+
+  assign read_first = ({4{take_macro[0]}} & macro_first) | ({4{take_held[0]}} & write_first);
 
   always_comb begin
     read_smallest = '0;
+    forward_smallest = '0;
     for (int j = 0; j < 4; j++) begin
-      read_entry[j] = ({114{take_held}} & write_entry[j]) | ({114{take_macro}} & macro_entry[j]);
-      read_smallest = read_smallest | ({114{read_select[j]}} & read_entry[j]);
+      read_smallest = read_smallest | (macro_pick[j] & macro_entry[j]);
+      for (int i = 0; i < 114; i++)
+        forward_smallest[i] = forward_smallest[i] | (take_held[i*GROUPS/114] & write_first[j] & write_entry[j][i]);
     end
   end
 
   // WORD REGISTER
   // A cleared word is empty nodes before drained ones, so every pair is in position order.
-  logic from_macro;
-
-  assign from_macro = capture & take_macro;
-
   for (genvar j = 0; j < 4; j++) begin : node
     logic [113:0] stored;
     logic [10:0]  clear_index;
@@ -157,11 +193,14 @@ module heap_sram_level #(
 
     assign clear_index = 11'(FIRST_INDEX) + 11'({clear_address, 2'(j)});
     assign drained = clear_index >= clear_limit;
-    assign write_entry[j] = update & position == 2'(j) ? value : held_entry[j];
+
+    for (genvar i = 0; i < 114; i++) begin : merge
+      assign write_entry[j][i] = update_node[i*GROUPS/114][j] ? value[i] : held_entry[j][i];
+    end
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (capture | (update & position == 2'(j)) | clear_load),
+      .enable      (capture | update_node[0][j] | clear_load),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -187,12 +226,16 @@ module heap_sram_level #(
   );
 
   always_ff @(posedge order_clk)
-    if (clear_load)
+    if (clear_load) begin
       held_order <= 6'h3f;
-    else if (from_macro)
+      held_first <= 4'b0001;
+    end else if (from_macro) begin
       held_order <= macro_order;
-    else
+      held_first <= macro_first;
+    end else begin
       held_order <= write_order;
+      held_first <= write_first;
+    end
 
   always_ff @(posedge clk)
     if (clear_load)

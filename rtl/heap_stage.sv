@@ -6,7 +6,11 @@ module heap_stage (
   input  logic [461:0] node_word,    // word that holds the node
   output logic         descend,      // the smallest child sorts before the entry
   output logic [5:0]   entry_order,  // order bits of the node's word if the node takes the entry
-  output logic [5:0]   child_order   // order bits if the node takes the smallest child
+  output logic [5:0]   child_order,  // order bits if the node takes the smallest child
+  output logic [3:0]   entry_first,  // smallest position of the word if the node takes the entry
+  output logic [3:0]   child_first,  // smallest position if the node takes the smallest child
+  output logic         entry_leads,  // the entry would come first in the word
+  output logic         child_leads   // the smallest child would come first in the word
 );
 
   // A word holds entry j in bits 114j+113:114j and six order bits in 461:456, one for each
@@ -24,8 +28,8 @@ module heap_stage (
   // Both candidates for the node are compared with its siblings here, and the registered
   // decision picks one set of order bits in the next cycle.
   logic [113:0] sibling [3];
-  logic [2:0]   entry_first;
-  logic [2:0]   child_first;
+  logic [2:0]   entry_precedes;
+  logic [2:0]   child_precedes;
 
   assign sibling[0] = position == 2'd0 ? node_word[227:114] : node_word[113:0];
   assign sibling[1] = position <= 2'd1 ? node_word[341:228] : node_word[227:114];
@@ -35,13 +39,13 @@ module heap_stage (
     heap_compare u_entry_sibling (
       .a    (entry),
       .b    (sibling[i]),
-      .less (entry_first[i])
+      .less (entry_precedes[i])
     );
 
     heap_compare u_child_sibling (
       .a    (smallest),
       .b    (sibling[i]),
-      .less (child_first[i])
+      .less (child_precedes[i])
     );
   end
 
@@ -77,7 +81,32 @@ module heap_stage (
     return order;
   endfunction
 
-  assign entry_order = reorder(node_word[461:456], position, entry_first);
-  assign child_order = reorder(node_word[461:456], position, child_first);
+  assign entry_order = reorder(node_word[461:456], position, entry_precedes);
+  assign child_order = reorder(node_word[461:456], position, child_precedes);
+
+  // SMALLEST POSITION
+  // Position k of the new word comes first when it precedes every other position. For the
+  // node itself that is the three compares, for a sibling it is the old order bits among
+  // the siblings and one compare, so no decode follows the new order bits.
+  logic [3:0] sibling_first;   // a sibling comes first among the siblings
+
+  assign entry_leads = &entry_precedes;
+  assign child_leads = &child_precedes;
+
+  heap_smallest u_sibling_first (
+    .order   (node_word[461:456]),
+    .exclude (4'b0001 << position),
+    .first   (sibling_first)
+  );
+
+  always_comb
+    for (int k = 0; k < 4; k++)
+      if (position == 2'(k)) begin
+        entry_first[k] = entry_leads;
+        child_first[k] = child_leads;
+      end else begin
+        entry_first[k] = sibling_first[k] & ~entry_precedes[k < position ? k : k - 1];
+        child_first[k] = sibling_first[k] & ~child_precedes[k < position ? k : k - 1];
+      end
 
 endmodule

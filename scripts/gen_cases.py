@@ -1,0 +1,109 @@
+#!/usr/bin/env python3
+import pathlib
+import random
+import sys
+
+sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent.parent / "model"))
+
+import topn_model as model  # noqa: E402
+
+CASES = pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases"
+KEY_MASK = (1 << 64) - 1
+WORD = model.WORD_MASK
+SPACED_GAP = 40
+
+
+def random_rows(generator, count, keys=lambda g: g.getrandbits(64), present=1.0, a=lambda g: g.getrandbits(32), b=lambda g: g.getrandbits(32)):
+    return [model.Tuple(keys(generator), a(generator), b(generator), generator.random() < present) for _ in range(count)]
+
+
+def beats_of(rows):
+    rows = rows + [model.Tuple(0, 0, 0, False)] * (-len(rows) % 4)
+    return [rows[index:index + 4] for index in range(0, len(rows), 4)]
+
+
+def write_case(name, config, beats, gap, note):
+    outcome = model.run_query(config, beats)
+    inserts = (outcome.inserts_spaced, outcome.inserts_spaced) if gap else (outcome.inserts_least, outcome.passing)
+    lines = [f"// Written by scripts/gen_cases.py from model/topn_model.py; do not edit. Case {name}: {note}"]
+
+    # SETUP
+    lines.append("// limits A_LO A_HI B_LO B_HI")
+    lines.append(model.record(model.RECORD_LIMITS, (config.a_lo << 96) | (config.a_hi << 64) | (config.b_lo << 32) | config.b_hi))
+    lines.append("// TOP_N, beats, idle cycles before each beat (0: the run's own gaps)")
+    lines.append(model.record(model.RECORD_SETUP, (config.top_n << 96) | (len(beats) << 64) | (gap << 32)))
+    lines.append("// ROWS, least and most INSERTS")
+    lines.append(model.record(model.RECORD_COUNTERS, (outcome.rows << 64) | (inserts[0] << 32) | inserts[1]))
+
+    # PACKET
+    for number, beat in enumerate(beats):
+        lines.append(f"// beat {number}" + (" with rows_tlast" if number == len(beats) - 1 else ""))
+        lines += [model.record(model.RECORD_PRESENT if row.present else model.RECORD_ABSENT, row.word()) for row in beat]
+
+    # RESULTS
+    lines.append(f"// {len(outcome.results)} results, worst kept row first")
+    lines += [model.record(model.RECORD_RESULT, word) for word in outcome.words()]
+    lines.append(model.record(model.RECORD_END, 0))
+    (CASES / f"{name}.hex").write_text("\n".join(lines) + "\n")
+    return outcome
+
+
+def main():
+    CASES.mkdir(parents=True, exist_ok=True)
+    generator = random.Random(20260101)
+    half = lambda g: g.getrandbits(31)
+    written = []
+
+    # N LIMITS
+    rows = random_rows(generator, 240, present=0.9, a=lambda g: g.getrandbits(32), b=half)
+    written.append(write_case("n1_random", model.Config(1, 0, 0x7FFFFFFF, 0, WORD), beats_of(rows), 0, "N = 1 with random keys"))
+    rows = random_rows(generator, 96, keys=lambda g: g.getrandbits(20), a=lambda g: g.choice([5, 0x90000000]))
+    written.append(write_case("n1_spaced", model.Config(1, 0, 0x7FFFFFFF, 0, WORD), beats_of(rows), SPACED_GAP,
+                              "N = 1 with idle cycles between beats, so INSERTS is exact"))
+    rows = random_rows(generator, 2400)
+    written.append(write_case("n1024_full", model.Config(1024), beats_of(rows), 0, "N = 1,024 and 2,400 survivors fill every heap level"))
+    rows = random_rows(generator, 600, present=0.75, a=lambda g: g.getrandbits(32))
+    written.append(write_case("n1024_partial", model.Config(1024, 0x40000000, 0xBFFFFFFF, 0, WORD), beats_of(rows), 0,
+                              "N = 1,024 with fewer survivors, so the drain pops EMPTY first"))
+
+    # EMPTY SCANS
+    rows = random_rows(generator, 24, present=0.0)
+    written.append(write_case("empty_absent", model.Config(8), beats_of(rows), 0, "no present tuple"))
+    rows = random_rows(generator, 40)
+    written.append(write_case("empty_filtered", model.Config(8, 0x80000000, 0x7FFFFFFF, 0, WORD), beats_of(rows), 0,
+                              "present tuples but none survives (A_LO above A_HI)"))
+
+    # TKEEP
+    rows = random_rows(generator, 320, present=0.45)
+    written.append(write_case("tkeep_mix", model.Config(16), beats_of(rows), 0, "absent tuples in every position"))
+
+    # EQUAL KEYS
+    rows = random_rows(generator, 160, keys=lambda g: g.choice([5, 7, 9, 9, 9]))
+    written.append(write_case("equal_keys", model.Config(6), beats_of(rows), 0, "many equal keys, the earlier locator wins"))
+    rows = [model.Tuple(100, 1, 1)] * 4 + [model.Tuple(100, 1, 1)] * 8 + [model.Tuple(101, 1, 1), model.Tuple(100, 1, 1)] * 4
+    rows += [model.Tuple(102, 1, 1), model.Tuple(0, 0, 0, False), model.Tuple(101, 1, 1), model.Tuple(102, 1, 1)]
+    written.append(write_case("equal_keys_spaced", model.Config(3), beats_of(rows), SPACED_GAP,
+                              "equal keys against the root, strict lane test, exact INSERTS"))
+
+    # RANGE EDGES
+    rows = []
+    for a in (999, 1000, 1001, 1999, 2000, 2001, 0, WORD):
+        for b in (49, 50, 60, 61, WORD):
+            rows.append(model.Tuple(generator.getrandbits(64), a, b))
+    generator.shuffle(rows)
+    written.append(write_case("range_edges", model.Config(64, 1000, 2000, 50, 60), beats_of(rows), 0, "inclusive bounds on both columns"))
+
+    # SHORT PACKETS AND EXTREME KEYS
+    rows = [model.Tuple(0x55, 1, 1), model.Tuple(0x66, 1, 1), model.Tuple(0, 0, 0, False), model.Tuple(0x44, 1, 1)]
+    written.append(write_case("single_beat", model.Config(2), beats_of(rows), 0, "a packet of one beat"))
+    extremes = [0, 1, 1 << 63, KEY_MASK, KEY_MASK - 1]
+    rows = random_rows(generator, 64, keys=lambda g: g.choice(extremes), b=lambda g: g.choice([0, WORD]))
+    written.append(write_case("key_extremes", model.Config(8), beats_of(rows), 0, "smallest and largest keys and columns"))
+    rows = random_rows(generator, 120, present=0.85, a=lambda g: g.getrandbits(32))
+    written.append(write_case("small_mix", model.Config(8, 0, 0xBFFFFFFF, 0, WORD), beats_of(rows), 0, "a short query run after each ABORT and reset"))
+
+    print(f"wrote {len(written)} cases to {CASES}")
+
+
+if __name__ == "__main__":
+    main()
