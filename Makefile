@@ -29,7 +29,7 @@ early: $(FLOW_RESULTS)/3_place.odb
 # CI
 # Bench and mutants, the flow through placement with its checks, and the
 # early constraint run on the placed database.
+# The bench and the flow share nothing, so they run side by side.
 ci:
-	$(MAKE) mutants
-	$(MAKE) flow-ci
+	$(MAKE) -j2 mutants flow-ci
 	$(MAKE) early

@@ -148,8 +148,10 @@ def abort_outcome(state, flags):
     """(state after the outcome, flags, what happens to the streams) for a write that sets ABORT."""
     if state in (IDLE, DONE, DISCARD):
         return state, flags, "no effect"
-    if state in (CLEAR, SCAN):
-        return DISCARD, flags | ABORTED, "rest of the row packet accepted and dropped, then IDLE; nothing sent"
+    if state == CLEAR:
+        return DISCARD, flags | ABORTED, "row packet accepted and dropped, then IDLE once the clear has ended; nothing sent; ROWS 0"
+    if state == SCAN:
+        return DISCARD, flags | ABORTED, "rest of the row packet accepted and dropped, then IDLE; nothing sent; ROWS keeps the beats taken in SCAN"
     if state == FLUSH:
         return IDLE, flags | ABORTED, "no further beat accepted; nothing sent"
     return IDLE, flags | ABORTED, "results sent are a prefix of the full result, closed by results_tlast"

@@ -74,7 +74,7 @@ module heap_pipeline (
   logic [3:0]   node2;
   logic [5:0]   node3;
   logic [7:0]   node4;
-  logic [3:0]   node5;    // positions within levels 4 and 5
+  logic [1:0]   node5;    // position within level 5
   logic [3:0]   pick1;    // one-hot node1
   logic [113:0] entry1;   // entry of the op in stage 1 and of its level 1 write
   logic [113:0] entry23;  // stages 2 and 3, and the level 2 write
@@ -144,11 +144,9 @@ module heap_pipeline (
   logic [5:0]   child_order3;
   logic [5:0]   child_order45;
   logic [3:0]   entry_first1;
-  logic [3:0]   entry_first2;
   logic [3:0]   entry_first3;
   logic [3:0]   entry_first45;
   logic [3:0]   child_first1;
-  logic [3:0]   child_first2;
   logic [3:0]   child_first3;
   logic [3:0]   child_first45;
   logic         entry_leads1;
@@ -219,7 +217,10 @@ module heap_pipeline (
     .child_leads (child_leads1)
   );
 
-  heap_stage u_stage2 (
+  // Level 2 keeps no smallest position, stage 1 decodes its order bits a cycle early.
+  heap_stage #(
+    .FIRST_POSITIONS (1'b0)
+  ) u_stage2 (
     .entry       (entry23),
     .smallest    (level3_smallest),
     .position    (node2[1:0]),
@@ -227,8 +228,8 @@ module heap_pipeline (
     .descend     (descend2),
     .entry_order (entry_order2),
     .child_order (child_order2),
-    .entry_first (entry_first2),
-    .child_first (child_first2),
+    .entry_first (),
+    .child_first (),
     .entry_leads (entry_leads2),
     .child_leads (child_leads2)
   );
@@ -298,7 +299,7 @@ module heap_pipeline (
     node2 <= {node1, child1};
     node3 <= {node2, child2};
     node4 <= {node3, child3};
-    node5 <= {node4[1:0], child45};
+    node5 <= child45;
   end
 
   logic entry1_clk;
@@ -357,11 +358,9 @@ module heap_pipeline (
   logic [5:0]   decided3_child_order;
   logic [5:0]   decided45_child_order;
   logic [3:0]   decided1_entry_first;
-  logic [3:0]   decided2_entry_first;
   logic [3:0]   decided3_entry_first;
   logic [3:0]   decided45_entry_first;
   logic [3:0]   decided1_child_first;
-  logic [3:0]   decided2_child_first;
   logic [3:0]   decided3_child_first;
   logic [3:0]   decided45_child_first;
   logic         decided1_clk;
@@ -411,8 +410,6 @@ module heap_pipeline (
     decided2_descend <= descend2;
     decided2_entry_order <= entry_order2;
     decided2_child_order <= child_order2;
-    decided2_entry_first <= entry_first2;
-    decided2_child_first <= child_first2;
   end
 
   always_ff @(posedge decided3_clk) begin
@@ -438,7 +435,6 @@ module heap_pipeline (
   logic [5:0] decided3_order;
   logic [5:0] decided45_order;
   logic [3:0] decided1_first;
-  logic [3:0] decided2_first;
   logic [3:0] decided3_first;
   logic [3:0] decided45_first;
 
@@ -447,7 +443,6 @@ module heap_pipeline (
   assign decided3_order = decided3_descend ? decided3_child_order : decided3_entry_order;
   assign decided45_order = decided45_descend ? decided45_child_order : decided45_entry_order;
   assign decided1_first = decided1_descend ? decided1_child_first : decided1_entry_first;
-  assign decided2_first = decided2_descend ? decided2_child_first : decided2_entry_first;
   assign decided3_first = decided3_descend ? decided3_child_first : decided3_entry_first;
   assign decided45_first = decided45_descend ? decided45_child_first : decided45_entry_first;
 
@@ -789,7 +784,7 @@ module heap_pipeline (
     .capture          (valid4),
     .capture_address  (node4),
     .decide           (valid5),
-    .decide_position  (node5[1:0]),
+    .decide_position  (node5),
     .value            (decided45_child),
     .order            (decided45_entry_order),
     .first            (decided45_entry_first),

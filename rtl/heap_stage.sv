@@ -1,5 +1,7 @@
 // Decision of one heap stage: whether the entry stays at its node or the smallest child moves up.
-module heap_stage (
+module heap_stage #(
+  parameter bit FIRST_POSITIONS = 1'b1   // 0 when the level keeps no smallest position
+) (
   input  logic [113:0] entry,        // entry being sifted down
   input  logic [113:0] smallest,     // smallest child of the node
   input  logic [1:0]   position,     // node within its word
@@ -88,25 +90,30 @@ module heap_stage (
   // Position k of the new word comes first when it precedes every other position. For the
   // node itself that is the three compares, for a sibling it is the old order bits among
   // the siblings and one compare, so no decode follows the new order bits.
-  logic [3:0] sibling_first;   // a sibling comes first among the siblings
-
   assign entry_leads = &entry_precedes;
   assign child_leads = &child_precedes;
 
-  heap_smallest u_sibling_first (
-    .order   (node_word[461:456]),
-    .exclude (4'b0001 << position),
-    .first   (sibling_first)
-  );
+  if (FIRST_POSITIONS) begin : positions
+    logic [3:0] sibling_first;   // a sibling comes first among the siblings
 
-  always_comb
-    for (int k = 0; k < 4; k++)
-      if (position == 2'(k)) begin
-        entry_first[k] = entry_leads;
-        child_first[k] = child_leads;
-      end else begin
-        entry_first[k] = sibling_first[k] & ~entry_precedes[k < position ? k : k - 1];
-        child_first[k] = sibling_first[k] & ~child_precedes[k < position ? k : k - 1];
-      end
+    heap_smallest u_sibling_first (
+      .order   (node_word[461:456]),
+      .exclude (4'b0001 << position),
+      .first   (sibling_first)
+    );
+
+    always_comb
+      for (int k = 0; k < 4; k++)
+        if (position == 2'(k)) begin
+          entry_first[k] = entry_leads;
+          child_first[k] = child_leads;
+        end else begin
+          entry_first[k] = sibling_first[k] & ~entry_precedes[k < position ? k : k - 1];
+          child_first[k] = sibling_first[k] & ~child_precedes[k < position ? k : k - 1];
+        end
+  end else begin : no_positions
+    assign entry_first = '0;
+    assign child_first = '0;
+  end
 
 endmodule

@@ -479,7 +479,7 @@ module kayes_topn_tb;
   endfunction
 
   // RESET MONITOR
-  // Ready and valid outputs must fall with the port and stay low deadline two cycles after the
+  // Ready and valid outputs must fall with the port and stay low until two cycles after the
   // synchronizer releases, which is the fourth edge of the clock after the port rises.
   int core_reset_epoch;
   int cfg_reset_epoch;
@@ -1383,7 +1383,7 @@ module kayes_topn_tb;
       fail("rows_tready low in DISCARD");
     queue_random_packet(12, 80, 64);
     wait_source_empty(2000, "DISCARD after ABORT in CLEAR");
-    // The interrupted clear runs to its end before IDLE
+    // the interrupted clear runs to its end before IDLE
     check_aborted("ABORT in CLEAR", ABORTED, last_beat_cycle + 280);
     expect_register(ROWS_LO, 0, "ROWS after ABORT in CLEAR");
     play_case("small_mix", 1);
