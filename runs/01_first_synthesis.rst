@@ -98,9 +98,11 @@ Depth sweep of ``FIFO_DEPTH`` on the RTL of the previous hour (before
      - 61,542
      - 9,633
 
-Each entry adds about 600 cells. Every depth that meets the ingest figure
-lies above 50,000, so the rule of the plan picks depth 5. The heap alone is
-about twice the plan's estimate of 22,000 cells.
+Each entry adds about 600 cells per lane. Under the three-slot credit the
+ingest figure is met in the worst window at depths 6 to 8 only (the credit
+model in the specification), and all three lie above 50,000 cells, so the
+depth nearest 50,000 among them is 6. ``FIFO_DEPTH`` stays at 6. The heap
+alone is about twice the plan's estimate of 22,000 cells.
 
 Outline
 -------
