@@ -3,6 +3,7 @@ FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results
 
 # ORFS INVOCATION
+# ORFS's stage rules race under a shared job server, so it always runs with -j1.
 # The platform overwrites DONT_USE_CELLS, so the list goes on the command line.
 # DFFHQx4 has no scan twin; without it flops map to DFFHQN. RVT serves only
 # the kit cells that the RTL instantiates. Synthesis maps to LVT alone, and
@@ -12,7 +13,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_R
 FLOW_SYNTH_DONT_USE = $(FLOW_DONT_USE) *_ASAP7_75t_SL
 ORFS_SYNTH = $(ORFS) DONT_USE_CELLS="$(FLOW_SYNTH_DONT_USE)"
 ORFS_STAGES = $(ORFS) DONT_USE_CELLS="$(FLOW_DONT_USE)"
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config.mk \
 	WORK_HOME=$(FLOW_WORK) \
 	RESULTS_DIR=$(FLOW_RESULTS) \
