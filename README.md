@@ -14,7 +14,52 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 
 ## Status
 
-FIGURES_PENDING
+Not signed off. The design is built at full size with all eight macros and
+placed on its L floorplan. Clock trees, routing, GDS and the whole `signoff`
+run are still to come. The RTL is not frozen.
+
+Figures below come from commit `d49ad0d` unless the row says otherwise. The
+bench, coverage and mutant figures are from `signoff run --only` runs on the
+RTL; the placed figures from the CI run of that commit (`make ci`, flow
+through placement, ideal clocks, placement parasitics, 5% derates and the
+SDC's uncertainty). SRAM-based timing rests on the fakeram typical-only
+views and is an estimate.
+
+| target | goal | measured | state |
+|---|---|---|---|
+| `core_clk` setup at SS, placed | WNS no worse than -47 ps | -4.0 ps (TNS -0.03 ns), runs/03_placed_d49ad0d.rst | met |
+| `core_clk` and `cfg_clk` setup and hold at SS and FF, routed | 0 ps | not run (no clock tree) | open |
+| ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s | met |
+| boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles | 5 cycles | met |
+| drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles | met |
+| ingest at one survivor per 2.2 cycles | recorded | 66.949 GB/s | |
+| boundary for four survivors in one beat | recorded | 11 cycles | |
+| bench on the RTL | all runs pass | 11 of 11 runs | met |
+| coverage | 90% of lines and branches | 98.3% lines, 98.4% branches | met |
+| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | met |
+| cells, synthesized | about 50,000 | 59,994 at `FIFO_DEPTH` 6 | over (heap about twice its estimate) |
+| SLVT share | at most 32% of cells | 0.9% of 58,271 cells after placement | met at placement |
+| starting utilization over the L | 52% | 52.0% after placement (cells 8,202 um2, macros 11,842 um2, L 38,556 um2) | met |
+| scan | 16 chains, full scan | 16 chains stitched by location after global placement | placed |
+| static IR drop | at most 3% per rail | not measured | open |
+| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | not run (no routed database) | open |
+| `signoff run` whole | SIGNOFF PASS | not run | open |
+
+Open items are listed with their figures in `signoff/pending`. No bench
+item is pending, so there is no `tb/pending`.
+
+What is known to be weak:
+
+- Placed setup slack is only 4 ps short of zero. The worst paths run
+  through a heap forward select into a 114-bit compare that is still mapped
+  as a chain, and routing and the clock tree will take back some margin
+  (runs/03_placed_d49ad0d.rst).
+- Six mutants survive within the bars: two heap compare bits that only
+  locators above about 2^14 and 2^38 reach, a clock inversion on the core
+  reset synchronizer, and three in the level 1 select of `heap_pipeline`.
+  Each wants a better test.
+- ROWS above 2^32 and the wrap of INSERTS are not simulated.
+- The synthesized netlist is about 20% over the planned 50,000 cells.
 
 ## Layout of the repository
 
