@@ -35,7 +35,7 @@ views and is an estimate.
 | ingest at one survivor per 2.2 cycles | recorded | 66.949 GB/s | |
 | boundary for four survivors in one beat | recorded | 11 cycles | |
 | bench on the RTL | all runs pass | 11 of 11 runs | met |
-| coverage | 90% of lines and branches | 98.3% lines, 98.4% branches | met |
+| coverage | 90% of lines and branches | 98.3% lines (629 of 640), 98.4% branches (250 of 254) | met |
 | mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | met |
 | cells, synthesized | about 50,000 | 59,994 at `FIFO_DEPTH` 6 | over (heap about twice its estimate) |
 | SLVT share | at most 32% of cells | 0.9% of 58,271 cells after placement | met at placement |
