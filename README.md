@@ -58,6 +58,9 @@ What is known to be weak:
   locators above about 2^14 and 2^38 reach, a clock inversion on the core
   reset synchronizer, and three in the level 1 select of `heap_pipeline`.
   Each wants a better test.
+- The heap sections of `doc/spec.rst` still describe the reviewed plan.
+  Rows 12 to 15 of `doc/design_review.rst` and `runs/heap_timing.rst` give
+  the heap as built.
 - ROWS above 2^32 and the wrap of INSERTS are not simulated.
 - The synthesized netlist is about 20% over the planned 50,000 cells.
 
