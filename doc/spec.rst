@@ -69,15 +69,16 @@ them.
 Units
 -----
 
-The RTL has one module per file. Cell counts are first-cut estimates that
-the first synthesis replaces.
+The RTL has one module per file. Cell counts are the plan's first-cut
+estimates, except the heap's, which is the heap-alone synthesis in Heap
+timing, Results.
 
 .. list-table::
    :header-rows: 1
 
    * - unit
      - function
-     - est. cells
+     - cells
    * - ``row_ingest``
      - input register on the west edge, tkeep decode, locator counter,
        registered ``rows_tready``
@@ -94,10 +95,26 @@ the first synthesis replaces.
      - one pop per issue slot from the fullest FIFO, round-robin among
        equal counts, heap input register, pop requests from the drain
      - 600
-   * - ``heap_pipeline``, ``heap_stage``
-     - six level stages, flip-flop levels 0 to 2, write-forward registers of
-       levels 3 to 5, clear sequencer, slot toggle
-     - 22,000
+   * - ``heap_pipeline``
+     - slot toggle, clear sequencer, root and flip-flop levels 1 and 2, entry
+       and decision registers of each stage, registered select copies
+     - 40,514 with the four below
+   * - ``heap_stage`` (4)
+     - decision of stage 1, 2 or 3, or of stages 4 and 5 together, with the
+       child and sibling compares and the order bits and smallest position
+       for both outcomes
+     - in the heap
+   * - ``heap_compare`` (30)
+     - strict order of two entries, two for stage 0 and seven in each
+       ``heap_stage``
+     - in the heap
+   * - ``heap_smallest`` (4)
+     - smallest position of a word from its order bits
+     - in the heap
+   * - ``heap_sram_level`` (3)
+     - macros of one SRAM level as the banks of one word, word register with
+       forwarding, copies of the smallest position
+     - in the heap
    * - ``sram_64x256``, ``sram_256x128``
      - wrappers of ``fakeram7_64x256`` (levels 3 and 4) and
        ``fakeram_256x128`` (level 5)
@@ -120,70 +137,183 @@ the first synthesis replaces.
 Heap
 ----
 
+The heap is a 4-ary min-heap of 114-bit entries with 1,024 positions in six
+levels. Its root is the smallest entry, the worst row kept, and it is the
+boundary that the lanes test against. Every op replaces the root and sifts
+down one level per cycle, so an op issued in cycle t runs stage l at a node of
+level l in cycle t+l. Ops start at most once every two cycles. Every compare
+in the heap is the strict order of Data and ordering (class and key, then the
+locator in reverse).
+
+Ports
+~~~~~
+
+``heap_pipeline`` has these ports besides ``clk``, ``rst_n`` and ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - function
+   * - ``op_valid``
+     - in
+     - 1
+     - an op runs stage 0 in this cycle
+   * - ``op_pop``
+     - in
+     - 1
+     - the op is a pop, key and locator are ignored
+   * - ``op_key``
+     - in
+     - 64
+     - key of an insert
+   * - ``op_locator``
+     - in
+     - 48
+     - locator of an insert
+   * - ``clear_start``
+     - in
+     - 1
+     - starts a clear
+   * - ``clear_limit``
+     - in
+     - 11
+     - N, 1 to 1,024, read in every cycle of a clear
+   * - ``slot``
+     - out
+     - 1
+     - high in the cycles in which an op may run stage 0
+   * - ``busy``
+     - out
+     - 1
+     - an op is presented or in a stage, or a level write is pending
+   * - ``clear_busy``
+     - out
+     - 1
+     - the clear sequencer runs
+   * - ``root_class``, ``root_key``, ``root_locator``
+     - out
+     - 2, 64, 48
+     - the root entry
+
 Levels and words
 ~~~~~~~~~~~~~~~~
 
-Level l holds 4^l nodes. The four children of node j at level l are word j
-of level l+1, so one read returns all four siblings. Levels 0 to 2 are
-flip-flops, levels 3 to 5 are SRAM. With N at most 1,024 the heap uses heap
-indices 0 to 1,023, which ends part-way through level 5.
+Node j of level l has heap index offset(l) + j, with offsets 0, 1, 5, 21, 85
+and 341. The four children of node j are word j of level l+1, positions 0 to
+3, so one read returns all four siblings. Levels 0 to 2 are flip-flops and
+levels 3 to 5 are single-port SRAM. Each SRAM level is one
+``heap_sram_level``, whose macros are the banks of one word, with one word
+register.
 
 .. list-table::
    :header-rows: 1
 
    * - level
-     - storage
      - heap indices
-     - words used
-     - words available
+     - storage
+     - words addressed
    * - 0
-     - flip-flops
      - 0
-     - 1 entry
+     - root register
      - 1 entry
    * - 1
-     - flip-flops
      - 1 to 4
-     - 1
+     - flip-flops
      - 1
    * - 2
-     - flip-flops
      - 5 to 20
-     - 4
+     - flip-flops
      - 4
    * - 3
-     - two ``fakeram7_64x256``
      - 21 to 84
-     - 16
-     - 64
+     - two ``fakeram7_64x256``, banks 0 and 1
+     - 16 of 64 (0 to 15)
    * - 4
-     - two ``fakeram7_64x256``
      - 85 to 340
-     - 64
-     - 64
+     - two ``fakeram7_64x256``, banks 0 and 1
+     - 64 of 64
    * - 5
-     - four ``fakeram_256x128``
-     - 341 to 1,023
-     - 171
-     - 256
+     - 341 to 1,364
+     - four ``fakeram_256x128``, banks 0 to 3
+     - 256 of 256
 
-A word holds entry j in bits 114j+113 to 114j and six order bits in bits
-461:456, 462 bits in all. The macros take it in the low 462 bits of their
-512, and the top 50 bits are written 0. At level 5 an entry can straddle two
-macros, which costs nothing because every read and write covers the whole
-word. Flip-flop words (level 1 and the four words of level 2) carry the same
-462 bits.
+With N at most 1,024 only heap indices 0 to 1,023 can hold rows, which ends
+in word 170 of level 5. Words 171 to 255 are cleared and read like the others
+and always hold DRAINED entries.
 
-The order bits record the pairwise order of the four entries. Bit b(i,j),
-for the pairs (0,1), (0,2), (0,3), (1,2), (1,3) and (2,3) from bit 456
-upwards, is 1 when entry i sorts before entry j. Equal entries (EMPTY or
-DRAINED) keep the order they had, and a new value sorts after a sibling equal
-to it. The smallest child follows from the bits alone:
+EMPTY is stored as all zeros and DRAINED as class 3 with key and locator 0.
+A word holds four entries and six order bits. In a flip-flop word, position p
+is bits 114p+113 to 114p and the order bits are 461:456, 462 bits in all. An
+SRAM word is 512 bits across its banks, laid out as below, and every bit is
+written on every write.
 
 .. list-table::
    :header-rows: 1
 
-   * - smallest child
+   * - levels
+     - bank
+     - bits
+     - contents
+   * - 3 and 4
+     - 0
+     - 113:0, 227:114
+     - entries 0 and 1
+   * - 3 and 4
+     - 0
+     - 233:228
+     - order bits
+   * - 3 and 4
+     - 0
+     - 255:234
+     - 11 copies of ``first[0]`` on the even bits and of ``first[1]`` on the
+       odd bits
+   * - 3 and 4
+     - 1
+     - 113:0, 227:114
+     - entries 2 and 3
+   * - 3 and 4
+     - 1
+     - 255:228
+     - 14 copies of ``first[2]`` on the even bits and of ``first[3]`` on the
+       odd bits
+   * - 5
+     - b
+     - 113:0
+     - entry b
+   * - 5
+     - 0
+     - 119:114
+     - order bits
+   * - 5
+     - 0
+     - 127:120
+     - 8 copies of ``first[0]``
+   * - 5
+     - 1 to 3
+     - 127:114
+     - 14 copies of ``first[b]``
+
+``first`` is the one-hot smallest position of the word. Every copy of a bit
+holds the same value. Each bank keeps the copies for its own entries, so the
+smallest child is selected from each bank's read data without a decode.
+
+Order bits
+~~~~~~~~~~
+
+The order bits record the pairwise order of the four entries. Bit b(i,j), for
+the pairs (0,1), (0,2), (0,3), (1,2), (1,3) and (2,3) from the lowest bit up,
+is 1 when position i sorts before position j. Two entries are equal only when
+both are EMPTY or both are DRAINED. A value written into a position sorts
+after a sibling equal to it, and the bits of the pairs without the written
+position keep their value. The smallest position follows from the bits alone:
+
+.. list-table::
+   :header-rows: 1
+
+   * - smallest position
      - when
    * - 0
      - b(0,1), b(0,2) and b(0,3)
@@ -194,113 +324,189 @@ to it. The smallest child follows from the bits alone:
    * - 3
      - otherwise
 
-A stage therefore selects its smallest child with a 4:1 mux driven by the
-order bits and compares only that child with the entry it carries. No stage
-needs a four-way compare on the macro output.
+The smallest position is kept in a different place at each level:
+
+- Level 1 keeps it in a register beside the level, loaded from the decision
+  of stage 1, which stage 0 uses to select the smallest child.
+- Level 2 keeps none. Stage 1 finds its smallest child from the level 2
+  order bits in the cycle of stage 0.
+- Levels 3 to 5 keep it in the spare macro bits as above and in the word
+  register.
+
+At every idle point the order bits of every word agree with its entries for
+each pair of unequal entries, and every stored smallest position agrees with
+the order bits. A cleared word has all six order bits set and its smallest
+position at 0.
 
 Operations
 ~~~~~~~~~~
 
-Every operation replaces the root and sifts down. An insert carries a ROW
-entry, a pop carries DRAINED. At stage l the operation sits at one node of
-level l with its entry E, and reads the children word of that node. If E is
-not greater than the smallest child C, or l is 5, the stage writes E to its
-node and the operation ends. Otherwise it writes C to its node and carries E
-down to C's position. Only the chosen position of a word changes, so the new
-order bits come from comparing the new value with its three siblings. Both
-candidates (E and C) are compared with the siblings in parallel with the
-compare of E with C, and the decision then selects one set of order bits.
+An insert carries the entry {ROW, key, locator} and a pop carries DRAINED.
 
-At stage 0 an insert whose entry does not beat the root is discarded and
-writes nothing. A pop returns the root's value in the cycle in which it runs
-stage 0. A ROW entry never moves into a DRAINED position, so the heap always
-holds exactly N live positions.
+At stage 0 an insert is accepted when the root sorts before its entry. An
+insert that is not accepted writes nothing and ends. A pop is always
+accepted, and its result is the root as ``root_*`` show it in the cycle in
+which the pop runs stage 0. An accepted op compares its entry E with the
+smallest child C of the root. When C sorts before E, the root takes C and
+the op moves to C's node at level 1. Otherwise the root takes E and the op
+ends.
+
+At stages 1 to 4 the op sits at one node with E. When the smallest child C of
+that node sorts before E, the node takes C and the op moves to C's node in the
+level below. Otherwise the node takes E and the op ends. At stage 5 the node
+always takes E. Only the written position of a word changes. Its order bits
+come from comparing the new value with its three siblings, and at levels 3
+to 5 the smallest position of the word follows from them.
+
+Because the test is strict, a row never moves into a DRAINED position and an
+EMPTY entry never moves down. A pop's DRAINED entry sinks until its smallest
+child is DRAINED or it reaches level 5. As content, an accepted insert
+replaces the smallest entry with its row and a pop replaces it with DRAINED.
+After a clear the heap holds N entries that are not DRAINED, and each pop
+removes one.
 
 Schedule
 ~~~~~~~~
 
-Issue slots are every second cycle on a fixed phase, set by a toggle
-register that ``rst_n`` clears. An operation may start only in a slot, and
-one started in cycle t runs stage l in cycle t+l.
-
-The arbiter loads the heap input register at the end of the cycle before
-each slot, from the FIFO with the highest registered count in that cycle. A
-row written into a FIFO at the end of a cycle can therefore be taken at the
-end of the next. In DRAIN the arbiter loads the pops that the drain requests
-instead.
+``slot`` toggles every cycle. ``rst_n`` clears it, so it is low in the first
+cycle after reset. An op may run stage 0 only in a cycle with ``slot`` high,
+which puts stages 0, 2 and 4 in cycles with ``slot`` high and stages 1, 3 and
+5 in the others. Stage 0 has a compare of its own. Stages 1, 2 and 3 have one
+decision unit each, and stages 4 and 5 share one, which takes the level 4
+word in cycles with ``slot`` high and the level 5 word in the others.
 
 .. list-table::
    :header-rows: 1
 
    * - stage
      - cycle
-     - reads
-     - writes
+     - smallest child from
+     - siblings from
+     - node written
    * - 0
      - t
-     - level 1 word (flip-flops)
+     - level 1 flip-flops, bypass
+     -
      - root, at the end of t
    * - 1
      - t+1
-     - level 2 word (flip-flops), drives the level 3 address
-     - level 1, at the end of t+1
+     - level 2 flip-flops, bypass
+     - level 1 flip-flops
+     - level 1, at the end of t+2
    * - 2
      - t+2
-     - level 3 word read at the edge ending t+1, drives the level 4 address
-     - level 2, at the end of t+2
+     - level 3, read at the edge ending t+1, forward
+     - level 2 flip-flops
+     - level 2, at the end of t+3
    * - 3
      - t+3
-     - level 4 word read at the edge ending t+2, drives the level 5 address
+     - level 4, read at the edge ending t+2, forward
+     - level 3 word register
      - level 3, at the edge ending t+4
    * - 4
      - t+4
-     - level 5 word read at the edge ending t+3
+     - level 5, read at the edge ending t+3, forward
+     - level 4 word register
      - level 4, at the edge ending t+5
    * - 5
      - t+5
-     - nothing
+     -
+     - level 5 word register
      - level 5, at the edge ending t+6
 
-The next address is the node index followed by the smallest child's
-position, and both are known as soon as the order bits are read. The read of
-the level below is therefore issued for every operation in flight, and its
-data is ignored if the operation has already ended. The compare of E with C
-only decides what is written.
+Each decision is registered, and every level below the root takes its new
+value, order bits and smallest position in the cycle after the decision. The
+root is written at the end of stage 0, and the lanes compare against the new
+root from t+1. ``busy`` stays high until the last write of the op, at most
+until t+6.
 
-Because operations start two cycles apart, the reads of SRAM level L fall on
-edges of one parity (t+L-2) and its writes on the other (t+L+1). The
-single-port macros never see a read and a write on one edge.
+SRAM reads are issued a stage ahead. In stage L-2 the op reads the word of
+level L whose address is the node of level L-1 that the op moves to if it
+goes on, which is its node in stage L-2 followed by the smallest position
+found there. The read is issued
+for every op in stage L-2, also for one that ends there, and its data is then
+not used. The word register of level L takes the word read at the end of
+stage L-1 when the op reaches that stage. It gives the siblings in stage L,
+and in the cycle after stage L the new node value, order bits and smallest
+position are merged into it and the whole word is written from it.
 
-The operation issued two cycles later reads level L at the edge ending
-t+L, one edge before the operation ahead writes it. Each SRAM level
-therefore has one write-forward register (word address, word, valid), which
-is also the register that drives the macro write. The stage that reads the
-level substitutes it when the addresses match. A write is always a whole
-word. Its three unchanged entries come from the operation's own earlier
-read, already merged with the forward register, and no other operation
-writes that level in between. An operation that ended early leaves the
-forward register of the levels below invalid, so one register per level is
-enough. Flip-flop levels are written at the end of the deciding cycle and the
-operation behind reads them a cycle later, so they need no forwarding.
+Reads of level L fall on the edges ending t+L-2 and writes on the edges
+ending t+L+1. With ops an even number of cycles apart, the reads and writes
+of one macro fall on edges of opposite parity, and a macro never sees a read
+and a write at one edge.
 
-Each write-forward register sits with the stage logic that decides it. Its
-paths to the macro and to the forward mux of the stage above have a whole
-cycle, so the distance between two macro levels falls on those paths and not
-on the deciding path.
+Forwarding and bypass
+~~~~~~~~~~~~~~~~~~~~~
+
+Two ops issued two cycles apart are two levels apart. The op ahead writes
+each level in the cycle in which the op behind reads it for its smallest
+child, and every stage takes the word as it stands after that write:
+
+- Stage 0 reads level 1 in the cycle at whose end the op ahead writes it. Its
+  select is formed a cycle early from the decision of the op ahead in stage
+  1, and covers the new value as well as the three unchanged entries.
+- Stage 1 reads level 2 in the cycle at whose end the op ahead writes it. In
+  the cycle of stage 0 the heap registers the smallest of the nodes that the
+  write leaves unchanged. Stage 1 takes the new value instead when it comes
+  first in the word.
+- Stages 2 to 4 read level L at the edge before the op ahead writes it. When
+  the read address equals the address of the level's word register, the word
+  register serves the read in place of the macro, with the new value of the
+  op ahead merged in.
+
+After a clear the word register of each SRAM level holds the current
+content of the word at its address, whether that word was last cleared, read
+or written. The address match therefore needs no valid bit, and an op that
+ended above a level leaves that level's register equal to the macro. A reset
+can drop a pending write and leave the register ahead of the macro. The clear
+at every START restores it.
+
+The sibling words need no bypass. Levels 1 and 2 are written a cycle before
+stages 1 and 2 read them, and the word registers of levels 3 to 5 load after
+the write of the op ahead is merged. Each op therefore sees every level with
+the writes of all earlier ops. The root in every cycle, every pop result and
+the content at every idle point are those of running the ops one at a time.
+
+Issue
+~~~~~
+
+The heap does not check its inputs, and its caller keeps two rules:
+
+- ``op_valid`` is high only in cycles with ``slot`` high.
+- No op is presented while ``clear_start`` or ``clear_busy`` is high.
+
+An op off the slot phase would meet another op in the unit that stages 4
+and 5 share, and could read and write one macro at one edge. ``insert_arbiter`` loads the heap input register at the end of
+each cycle with ``slot`` low. In SCAN and FLUSH it takes the row from the FIFO
+with the highest registered count in that cycle, round-robin among equal
+counts, and in DRAIN it takes the pops that ``result_drain`` requests. A row
+written into a FIFO at the end of a cycle can therefore be taken at the end of
+the next.
+
+``query_control`` starts a clear only when ``busy`` is low. If a clear starts
+with ops in flight, each op stops at the stage it has reached, the writes
+already decided still land, and the clear then rewrites every level.
 
 Clear and the N limit
 ~~~~~~~~~~~~~~~~~~~~~
 
-In CLEAR the clear sequencer writes every flip-flop entry and every SRAM word
-in 256 cycles, all levels in parallel and with ``rows_tready`` low. An entry
-whose heap index is below N is written EMPTY, every other entry DRAINED. The
-heap index of position p in word w of level l is offset(l) + 4w + p, with
-offsets 0, 1, 5, 21, 85 and 341. Within any word the EMPTY positions come
-first, so every cleared word has all six order bits set.
+A clear starts with one cycle of ``clear_start``, after which ``clear_busy``
+is high for 256 cycles, counted 0 to 255. In each of them the root is written
+EMPTY, every flip-flop entry EMPTY or DRAINED, every flip-flop order bit 1 and
+the level 1 smallest position 0. Levels 3 and 4 load word c into their word
+registers in cycles 0 to 63 and level 5 in cycles 0 to 255, and each word is
+written to the macros one cycle later. The last level 5 write therefore lands
+in the cycle after ``clear_busy`` falls, and ``busy`` covers it. No reads run
+during a clear, so the macros may be written on every edge.
 
-The N limit lives in the data. No stage compares indices, and a DRAINED
-position is never taken by a row. No reads run during the clear, so the
-macros may be written on every edge.
+An entry whose heap index is below N is cleared EMPTY and every other entry
+DRAINED. The heap index of position p in word w of level l is offset(l) + 4w
++ p. Within a word the EMPTY positions come first, which is why every cleared
+word has all six order bits set and its smallest position at 0. N is at least
+1, so the root is EMPTY after every clear.
+
+The N limit lives in the data. No stage compares indices, and a row never
+moves into a DRAINED position.
 
 The drain issues exactly N pops. With K rows kept (the smaller of N and the
 number of survivors), the first N - K pops return EMPTY and are not sent. The
@@ -611,10 +817,13 @@ logic could change the START pulse register between edges and present a
 false write to the core.
 
 The reset covers control state (query state, FIFO counts and pointers, the
-ingest valid bit, stage valid bits, the slot toggle, forward-register valid
-bits, the clear sequencer, the output buffer, counters and flags) and every
-CSR register. Data registers (FIFO entries, heap entries, SRAM write data)
-and the macros have no reset. The clear at START rewrites the heap.
+ingest valid bit, stage valid bits, the slot toggle, the write flags and read
+selects of the heap levels, the clear sequencer, the output buffer, counters
+and flags) and every CSR register. Data registers (FIFO entries, heap
+entries, the SRAM word registers and their addresses) and the macros have no
+reset. The word registers have no valid bit, because they serve a read by
+address match alone. The clear at START rewrites them with the rest of the
+heap.
 
 Ports
 ~~~~~
@@ -664,11 +873,15 @@ pulse width of its asynchronous pins. A single edge in reset clears
 everything the reset must clear:
 
 - clocks, because each gate's enable includes the reset;
-- pipelines, because each stage, the ingest register, the FIFOs and the
-  forward registers are emptied by clearing their valid bits or counts, and
-  an SRAM write either happens at an edge or does not;
+- pipelines, because each stage, the ingest register and the FIFOs are
+  emptied by clearing their valid bits or counts, a pending level write is
+  dropped with its write flag, and an SRAM write either happens at an edge or
+  does not;
 - handshakes, because the ports are gated from the fall, and the partner on
   each interface is reset with the same port (see the integration notes).
+
+The SRAM word registers keep their content through a reset, and the clear
+at the next START restores them.
 
 When both ports fall together, 4 ``cfg_clk`` cycles are 8 ``core_clk``
 cycles, which covers the core's 4. A longer reset has the same outcome.
@@ -741,41 +954,49 @@ edges.
 Placement
 ~~~~~~~~~
 
-Units follow the data flow from the west edge to the south-east leg.
+Units follow the data flow from the west edge to the south-east leg. The
+sketch gives the outline as built (276.048 x 172.53 um) and the unit
+positions in the placement of commit d49ad0d.
 
 ::
 
-   y=162.5 +-----------------------------------+
-           | row   ingest, lanes 0 to 3,       |
-           | pins  FIFOs, root, level 1,       |   notch: no rows, no cells,
-           |       arbiter, query control      |   blockage on M1 to M9
-    y=99.6 |           +-----------------------+
-           |           | L4  | ch.  | L4       |
-           |           |     | st.3 |          |
-    y=89.4 |           |     |      |          +------------------------------+
-           | CSR       |     | st.2 |          | L5 | ch. | L5 | L5 | ch. | L5 |
-           | drain     | L3  | ch.  | L3       |    | st. |    |    | st. |    |
-           | level 2   |     |      |          |    | 4,5 |    |    | 4,5 |    |
-       y=0 +-----------+-----------------------+------------------------------+
-          x=0        x=71.5                  x=156.1                      x=260.1
-             south pins: csr_*, results_*, scan_*, clocks at x=143
+   y=172.5 +-------------------------------------------------------+
+           | row   ingest,       level 2 and stage 2               |   notch: no rows, no cells,
+           | pins  lanes 0 to 3,                                   |   blockage on M1 to M9
+           |       FIFOs,                                          |
+    y=96.3 |       arbiter,    +---------+------+---------+        |
+    y=94.8 |       root,       | L3 MY   | ch.  | L3 R0   |        +-----------------------------------+
+           |       level 1,    |         | st.3 |         |            | L5 | ch. | L5 | L5 | ch. | L5 |
+    y=49.5 |       stages 0, 1 +---------+------+---------+  st. 4, 5  | MY |     | R0 | MY |     | R0 |
+           | CSR, control,     | L4 R180 | ch.  | L4 MX   |            |    |     |    |    |     |    |
+           | drain             |         |      |         |            |    |     |    |    |     |    |
+       y=0 +-------------------+---------+------+---------+------------+----+-----+----+----+-----+----+
+          x=0                x=58.0    x=91.3 x=115.6  x=148.8      x=179.5                     x=276.0
+             south pins: csr_*, results_*, scan_*, clocks at x=152
 
-- The row pins fill the west edge above the south-west block, in tuple order
-  with tuple 0 to the south. The ingest register is the first logic on the
-  edge, and each lane sits beside its own 128 pins with its FIFO east of it.
-- The root, level 1 and the arbiter sit east of the lanes, in the middle of
-  their span, so the boundary reaches every lane comparator in one cycle.
-- Level 2 sits beside the level 3 macros, on the west side of the 2 x 2
-  macro block.
+- The row pins run along the west edge in tuple order with tuple 0 to the
+  south. The ingest register and the four lanes sit beside them, each lane
+  with its FIFO east of it.
+- The arbiter, the root with stage 0, and level 1 with stage 1 sit east of
+  the lanes at mid-height of the west part, so the boundary reaches every
+  lane comparator in one cycle.
 - The level 3 and level 4 pairs form a 2 x 2 block in the south-east corner
-  of the west part, level 3 in the south row. Level 5 fills the south-east
-  leg with its two pairs.
-- CSR and drain sit in the south-west, beside their pins.
+  of the west part, level 4 in the lower row and level 3 in the upper. Level
+  5 fills the south-east leg with its two pairs, flush with its south and
+  east edges.
+- Level 2 and stage 2 sit north of the 2 x 2 block, across its width.
+- Stage 3 and the word registers of levels 3 and 4 sit in the centre
+  channel of the block, level 3 in its upper half and level 4 in its lower
+  half.
+- The unit that stages 4 and 5 share sits in the column between the block
+  and the leg, where the clock pins enter. The level 5 word register sits at
+  the west end of the leg, in and beside the channel of the west pair.
+- CSR, query control and drain sit in the south-west, beside their pins.
 
 Every fakeram has its pins on one edge (the west edge in R0), with read data
 at the bottom, write data in the middle and address and controls at the top.
 In each pair the west macro is mirrored so that both pin edges face a shared
-channel between the two macros, and the stage logic sits in that channel.
+channel between the two macros.
 
 .. list-table::
    :header-rows: 1
@@ -784,31 +1005,40 @@ channel between the two macros, and the stage logic sits in that channel.
      - west macro
      - east macro
      - effect
-   * - level 3 pair (south row)
+   * - level 3 pair (upper row)
+     - MY
+     - R0
+     - read data at the bottom of the row, address at the top facing the
+       root and level 1
+   * - level 4 pair (lower row)
      - R180
      - MX
-     - read data at the top of the row, beside the level 4 address
-   * - level 4 pair (north row)
-     - R180
-     - MX
-     - address at the bottom beside the level 3 read data, read data at the
-       top beside the level 5 address
+     - read data at the top of the row, where it meets the level 3 read data
+       in the middle of the centre channel, address at the bottom
    * - level 5 pairs
      - MY
      - R0
-     - address near the top of the leg, at the height of the level 4 read
-       data
+     - read data at the south end, level with the level 4 read data, address
+       near the top of the leg
 
-Stage 2 reads the level 3 read data and drives the level 4 address in one
-channel. Stage 3 reads the level 4 read data at the north end of that channel
-and drives the level 5 addresses across the leg, which is the longest macro
-address route, up to about 130 um. Stages 4 and 5 sit in the level 5
-channels. Macros keep a halo of 2 um. The level 3 and 4 channel starts at
-14 um, from about 450 um2 of stage cells at 50% density over the 93.6 um
-height of the block, plus the two halos. The two level 5 channels start at
-12 um, which is what the 104 um of the leg leaves beside four macros of
-16.72 um. All channels are sized at first synthesis from each stage's cell
-area, its macro pin count and its hold cells.
+Stage 1 drives the level 3 address from registers, which is why level 3
+takes the upper row with its address pins facing north. Stage 2 takes the
+level 3 read data in the centre channel and drives the level 4 address at
+the bottom of the lower row. Stage 3 takes the level 4 read data in the same
+channel and drives the level 5 addresses across the leg, which is the
+longest macro address route, up to about 195 um. The unit of stages 4 and 5
+takes the level 4 word register from the centre channel and the level 5 read
+data from the leg.
+
+Macros keep a halo of 2 um, and the two rows of the block and the two level
+5 pairs stand 2.16 um apart. The centre channel is 24.3 um wide. Both read
+ports meet there, so its 1,024 read nets leave a band about 27 um tall, and
+the 1,056 macro inputs of levels 3 and 4 need room for about five hold
+buffers each. At 24.3 um the channel offers about 1,450 vertical tracks on
+M3, M5 and the free M7 tracks, where a channel of 14 um (about 845 tracks)
+overflowed in global routing (Placement trials, runs 3 to 5). The two level 5
+channels are 13.5 um wide, each carrying the 512 read and write nets and the
+276 inputs of its pair.
 
 Pins
 ~~~~
@@ -876,9 +1106,11 @@ Physical rules
 Timing budget
 -------------
 
-The design is flat, so the check of flat timing across a hierarchy does not
-apply. Budgets are at SS, 0.63 V, 100 C. The core period less 28 ps of
-setup uncertainty leaves 909.5 ps. Cells and wires carry 5% OCV. The macro
+The design is flat, so ``kayes_topn`` is the only sign-off level and flat
+timing across a hierarchy does not apply.
+
+Budgets are at SS, 0.63 V, 100 C. The core period less 28 ps of setup
+uncertainty leaves 909.5 ps. Cells and wires carry 5% OCV. The macro
 clock-to-output (218 ps) and setup (50 ps) carry 10% for their typical-only
 views, 240 ps and 55 ps. Scan flip-flops (LVT) give about 70 ps
 clock-to-output and 25 ps setup, buffered wire about 0.78 ps/um, and the
@@ -892,22 +1124,24 @@ flip-flops they drive. We allow 20 ps of clock spread.
      - parts (ps)
      - total (ps)
      - limit (ps)
-   * - stages 2 and 3, macro read to next macro address over up to 130 um
-       (estimate)
-     - macro 240, forward mux 40, order-bit decode 45, address mux 40, wire
-       100, macro setup 55, OCV 11, spread 20
-     - about 550
-     - 909.5
-   * - stages 2 to 4, macro read to result and order-bit registers
-       (estimate)
-     - macro 240, forward mux 40, child select 85, buffer 35, 114-bit
-       compare 225 in SLVT (300 in LVT), decision mux 40, setup 25, OCV 22,
+   * - stages 2 and 3, macro read to the macro address of the next level
+       over up to 195 um (estimate)
+     - macro 240, stored position ORed with the forwarded position 40,
+       position encode 20, address mux 40, wire 150, macro setup 55, OCV 13,
        spread 20
-     - about 730 (810 in LVT)
+     - about 580
      - 909.5
-   * - stage 1, level 2 flip-flops to level 1 flip-flops over about 80 um
-     - clock-to-output 70, child select 85, buffer 35, compare 300, decision
-       mux 40, wire 60, setup 25, OCV 31, spread 20
+   * - stages 2 to 4, macro read to the decision registers (estimate)
+     - macro 240, select by the stored position copies and OR with the
+       forwarded child 160, 114-bit compare with its wire and buffers 380,
+       order bits and smallest position 40, setup 25, spread 20
+     - about 865
+     - 909.5
+   * - stage 1, level 1 flip-flops and the registered smallest child to the
+       stage 1 decision registers over about 80 um
+     - clock-to-output 70, sibling select by node position 85, buffer 35,
+       compare 300, order bits and smallest position 40, wire 60, setup 25,
+       OCV 31, spread 20
      - about 670
      - 909.5
    * - root register to FIFO entry gate over up to 170 um
@@ -956,15 +1190,24 @@ flip-flops they drive. We allow 20 ps of clock spread.
 
 The port budgets leave 534.5 ps inside the block for ``rows_*``, 489.5 ps for
 ``results_*`` and 879 ps for ``csr_*``. Reaching the level 5 address pins
-straight from the four-way compare came to 970 to 990 ps in LVT, which is
-why the order bits, the macro orientation and SLVT on the compare cones are
-part of the plan. The macro rows are estimates because the fakeram views are
-typical-only.
+straight from a four-way compare came to 970 to 990 ps in LVT. The stored
+order bits and position copies take the compare off the address paths and
+the decode off the read paths, and the macro orientation puts each read port
+beside the stage that takes it. The select and compare parts of the row from
+the macro read to the decision registers are the heap-alone placement
+figures of Heap timing, Results, and carry their OCV. The macro rows are
+estimates because the fakeram views are typical-only.
+
+In the placement of commit d49ad0d the worst heap path ran from the
+decision register of stages 4 and 5 through the level 4 forwarded child into
+the stage 3 compare, 4.0 ps over the limit with ideal clocks. Its forward
+select took 365 ps to reach the compare and the compare 420 ps (Placement of
+commit d49ad0d).
 
 At FF the macros need 50 ps of hold (55 ps derated) against a flip-flop
 clock-to-output of 38 to 47 ps, so every driven macro input needs a delay
-cell. That is about 1,460 inputs (462 write-data bits per level plus address,
-write and chip enables), an estimate on the same views.
+cell. That is 1,608 inputs (the write data, address, write enable and chip
+enable of the eight macros), an estimate on the same views.
 
 Reset ports are asynchronous. Their assertion paths through the synchronizer
 cells to the gated ports are not timed against a clock, and the release is
@@ -986,12 +1229,10 @@ Sizes and margins
    * - SRAM words used, levels 3, 4, 5
      - 16, 64, 171
      - 64 / 4, 256 / 4, (1,024 - 341) / 4 rounded up
-   * - word
-     - 462 of 512 bits
-     - 4 x 114 + 6 order bits
    * - macro bits
      - 196,608
-     - 4 x 64 x 256 + 4 x 256 x 128, of which 115,962 hold live words
+     - 4 x 64 x 256 + 4 x 256 x 128, of which 128,512 are in the 251 words
+       that can hold rows
    * - pins
      - 579 west, 266 south
      - 512 + 64 + 3 west, 131 + 98 + 33 + 2 + 2 clocks south
@@ -1017,9 +1258,10 @@ Sizes and margins
      - worst 99.975% at depth 6
      - goal 99.902%, at most 5 of the 19 beats a window may lose
    * - flip-flops
-     - about 8,500
-     - FIFOs 2,688 at depth 6, heap flip-flop levels 2,424, SRAM write
-       registers 1,410, stage registers 750, ingest 570, drain 256, CSR 350
+     - 9,102
+     - 9,098 scan flip-flops in the placement of commit d49ad0d and the 4
+       synchronizer cells. The heap alone synthesizes to 4,982 (Heap timing,
+       Results) and the FIFO entries take 2,688 (4 x 6 x 112).
    * - non-scan flip-flops
      - 4
      - two synchronizer cells per domain
