@@ -8,6 +8,8 @@ SIGNOFF_CORES ?= 8
 all: place
 
 include flow/flow.mk
+include flow/backend.mk
+include flow/own_checks.mk
 
 # VERIFICATION
 cases:

@@ -43,6 +43,7 @@ place: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_SDC)
 	$(ORFS_SYNTH) clean_synth
 	$(ORFS_SYNTH) synth
+	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
 
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN)
 	$(ORFS_STAGES) clean_floorplan
@@ -69,8 +70,8 @@ flow-checks: $(FLOW_RESULTS)/3_place.odb
 flow-ci: flow-checks
 
 # REVIEW OF A PLACEMENT
-# Global route for overflow and the congestion map (half an hour), and the
-# layout picture.
+# Global route for overflow and its places (half an hour), and the layout
+# picture.
 flow-congestion: $(FLOW_RESULTS)/3_place.odb
 	$(FLOW_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/congestion.tcl RUN_LOG_NAME_STEM=congestion
 

@@ -29,14 +29,19 @@ The worst paths ran from the level 4 macros, whose read port was at the top
 of the block, down 50 um to the shared stage of levels 2 and 3, which sat
 beside the level 3 read port:
 
-=========================================================  =======
-path                                                       slack
-=========================================================  =======
-``u_level4`` macro ``rd_out`` to ``decided23_child_order``  -170 ps
-``node1`` to ``decided1_child_order``                       -149 ps
-``write5`` to ``decided45_child_order``                     -126 ps
-``decided1_descend`` to ``root``                            -108 ps
-=========================================================  =======
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - slack (ps)
+   * - ``u_level4`` macro ``rd_out`` to ``decided23_child_order``
+     - -170
+   * - ``node1`` to ``decided1_child_order``
+     - -149
+   * - ``write5`` to ``decided45_child_order``
+     - -126
+   * - ``decided1_descend`` to ``root``
+     - -108
 
 Run 2, read ports together
 --------------------------
@@ -85,10 +90,14 @@ channel went to 24.3 um (about 1,450 tracks) and the level 5 channels to
     tns max -3650.79
     Total routing overflow: 192.2852   (placer estimate, 407 in runs 3 and 4)
 
-The arrangement of run 5 is the flow's. The remaining worst paths are in
-the RTL's structure (see the run table's note and the first record): a
-forward or child select whose control fans out to 462 bits, 250 to 600 ps,
-ahead of a 114-bit compare of 350 to 450 ps.
+Global routing overflow fell from 712 to 169 (145 horizontal), the rest
+over the west macro of level 5 and at the inner corner. The arrangement of
+run 5 is the flow's. The remaining worst paths were in the heap's structure:
+a forward or child select whose control fanned out to 462 bits, 250 to
+600 ps, ahead of a 114-bit compare of 350 to 450 ps. The heap's forward
+selects now come from registers, which the placement of commit d49ad0d
+(``03_placed_d49ad0d.rst``) and run 7 (``04_placed_level_change.rst``)
+measure.
 
 Checks
 ------

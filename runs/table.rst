@@ -5,7 +5,9 @@ Setup slack is at SS with ideal clocks, placement parasitics, the SDC's
 uncertainty and 5% derates, after the setup repair that ends placement. Hold
 is at FF with ideal clocks. Overflow is from global routing of the placed
 design where it was run, else the placer's estimate (marked est.). Area is
-standard-cell area without the macros' 11,842 um2.
+standard-cell area without the macros' 11,842 um2. Clock tree rows use the
+propagated tree with placement parasitics, setup at SS and hold at FF after
+the repair of that stage.
 
 .. list-table::
    :header-rows: 1
@@ -25,17 +27,27 @@ standard-cell area without the macros' 11,842 um2.
      - placement
      - -170
      - -14.6
-     - not read
+     - -8.4
+     - 1,121 est.
+     - not routed
+     - 57,635 synthesized
+     - 02_placement_trials.rst
+   * - placement 2
+     - as 1, read ports of levels 3 and 4 together
+     - placement
+     - -244
+     - -8.90
+     - -9.9
      - not run
      - not routed
-     - not read
+     - 57,635 synthesized
      - 02_placement_trials.rst
    * - placement 3
      - level 3 above level 4
      - placement
      - -144
      - -2.48
-     - not read
+     - -5.7
      - 712
      - not routed
      - 53,424
@@ -44,21 +56,21 @@ standard-cell area without the macros' 11,842 um2.
      - as 3, density 0.70
      - placement
      - -105
-     - not read
-     - not read
+     - -2.78
+     - -4.2
      - 1,124
      - not routed
-     - not read
+     - 53,424 synthesized
      - 02_placement_trials.rst
    * - placement 5
-     - as 3, wider channels
+     - as 4, wider channels
      - placement
      - -131
      - -3.65
-     - not read
-     - 192 est.
+     - -4.3
+     - 169
      - not routed
-     - not read
+     - 53,424 synthesized
      - 02_placement_trials.rst
    * - CI of d49ad0d
      - heap selects from registers (heap_timing.rst), run 5's floorplan
@@ -66,7 +78,57 @@ standard-cell area without the macros' 11,842 um2.
      - -4.0
      - -0.03
      - -3.2
-     - not run
+     - 121
      - not routed
      - 58,271, 8,202
      - 03_placed_d49ad0d.rst
+   * - placement 7
+     - as d49ad0d after a change to heap_sram_level
+     - placement
+     - -46.4
+     - -0.44
+     - -2.3
+     - 1
+     - not routed
+     - 58,098, 8,170
+     - 04_placed_level_change.rst
+   * - clock tree trials
+     - older heap RTL (placement 3), stock tree and leaf balancing
+     - clock tree, global route
+     - -149 (tree), -653 (global route)
+     - -6.29, -164
+     - -40
+     - 8,724
+     - not routed
+     - not counted
+     - 05_clock_tree_trials.rst
+   * - clock tree 1
+     - d49ad0d, ``CTS_BUF_DISTANCE`` 60
+     - clock tree, failed in hold repair
+     - -95 (before hold repair)
+     - not measured
+     - -84 (RSZ-0060)
+     - not run
+     - not routed
+     - 13,307 hold buffers
+     - 06_clock_tree_d49ad0d.rst
+   * - clock tree 2
+     - as 1, HB cells for hold
+     - clock tree
+     - -112
+     - -6.16
+     - +7.8
+     - not run
+     - not routed
+     - 4,535 hold buffers
+     - 06_clock_tree_d49ad0d.rst
+   * - clock tree 3
+     - as 2, a clock buffer at each macro
+     - clock tree
+     - -38.4
+     - -3.10
+     - +7.5
+     - 0 (placement, own layer derates)
+     - not routed
+     - 7,486 hold buffers
+     - 06_clock_tree_d49ad0d.rst

@@ -1,5 +1,4 @@
-# Holds the placed design and the flow settings to the floorplan and scan
-# targets. Run in the flow's environment: make flow-checks.
+# PLACED DATABASE
 set placed_db [expr { [info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb" }]
 read_db $placed_db
 set block [ord::get_db_block]

@@ -1,0 +1,55 @@
+BACKEND_WORK ?= $(FLOW_WORK)
+BACKEND_HOME = $(abspath $(BACKEND_WORK))
+BACKEND_RESULTS = $(BACKEND_HOME)/results
+BACKEND_CORES ?= 6
+
+# ORFS INVOCATION
+# The stages after placement run ORFS's do- targets, so make checks the
+# dependencies below and not ORFS's own chain from synthesis.
+ORFS_BACKEND = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(FLOW_ROOT)/flow/config_backend.mk \
+	WORK_HOME=$(BACKEND_HOME) \
+	RESULTS_DIR=$(BACKEND_RESULTS) \
+	LOG_DIR=$(BACKEND_HOME)/logs \
+	REPORTS_DIR=$(BACKEND_HOME)/reports \
+	OBJECTS_DIR=$(BACKEND_HOME)/objects \
+	NUM_CORES=$(BACKEND_CORES) \
+	DONT_USE_CELLS="$(FLOW_DONT_USE)"
+BACKEND_RUN = $(ORFS_BACKEND) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" run
+
+# STAGE INPUTS
+# A change to a stage's scripts restarts the flow from that stage.
+BACKEND_CTS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/config_backend.mk $(FLOW_SDC) \
+	$(addprefix $(FLOW_ROOT)/flow/,cts.tcl post_cts.tcl padding.tcl)
+BACKEND_GRT = $(addprefix $(FLOW_ROOT)/flow/,route.tcl global_routed.tcl reserved_check.tcl)
+BACKEND_ROUTE = $(FLOW_ROOT)/flow/reserved_check.tcl
+BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
+
+.PHONY: cts grt route finish gds backend-copy
+
+cts: $(BACKEND_RESULTS)/4_cts.odb
+grt: $(BACKEND_RESULTS)/5_1_grt.odb
+route: $(BACKEND_RESULTS)/5_route.odb
+finish: $(BACKEND_RESULTS)/6_final.odb
+gds: $(BACKEND_RESULTS)/6_final.gds
+
+# A work folder of its own starts from a copy of the placed database, taken
+# only by this target, so that no trial rebuilds the placement.
+backend-copy:
+	mkdir -p $(BACKEND_RESULTS)
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(BACKEND_RESULTS)/
+
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_CTS)
+	$(ORFS_BACKEND) do-cts
+
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_GRT)
+	$(ORFS_BACKEND) do-5_1_grt
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_ROUTE)
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FINISH)
+	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.odb
+	$(ORFS_BACKEND) do-gds
