@@ -151,8 +151,12 @@ module heap_pipeline (
   logic [3:0]   child_first45;
   logic         entry_leads1;
   logic         entry_leads2;
+  logic         entry_leads3;
+  logic         entry_leads45;
   logic         child_leads1;
   logic         child_leads2;
+  logic         child_leads3;
+  logic         child_leads45;
   logic [1:0]   position45;
   logic [461:0] node_word2;
   logic [461:0] node_word45;
@@ -244,8 +248,8 @@ module heap_pipeline (
     .child_order (child_order3),
     .entry_first (entry_first3),
     .child_first (child_first3),
-    .entry_leads (),
-    .child_leads ()
+    .entry_leads (entry_leads3),
+    .child_leads (child_leads3)
   );
 
   heap_stage u_stage45 (
@@ -258,8 +262,8 @@ module heap_pipeline (
     .child_order (child_order45),
     .entry_first (entry_first45),
     .child_first (child_first45),
-    .entry_leads (),
-    .child_leads ()
+    .entry_leads (entry_leads45),
+    .child_leads (child_leads45)
   );
 
   // PIPELINE REGISTERS
@@ -722,26 +726,31 @@ module heap_pipeline (
     .ADDRESS_BITS (6),
     .FIRST_INDEX  (21)
   ) u_level3 (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .read             (valid1),
-    .read_address     ({2'd0, node1, child1}),
-    .capture          (valid2),
-    .capture_address  ({2'd0, node2}),
-    .decide           (valid3),
-    .decide_position  (node3[1:0]),
-    .value            (level3_value),
-    .order            (decided3_order),
-    .first            (decided3_first),
-    .clear_load       (clear_busy & clear_count[7:6] == 2'd0),
-    .clear_address    (clear_count[5:0]),
-    .clear_limit      (clear_limit),
-    .read_first       (level3_first),
-    .read_smallest    (level3_read),
-    .forward_smallest (level3_forward),
-    .held_word        (level3_held),
-    .write_pending    (level3_pending)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read               (valid1),
+    .read_address       ({2'd0, node1, child1}),
+    .capture            (valid2),
+    .capture_address    ({2'd0, node2}),
+    .decide             (valid3),
+    .decide_position    (node3[1:0]),
+    .value              (level3_value),
+    .order              (decided3_order),
+    .first              (decided3_first),
+    .decide_descend     (descend3),
+    .decide_child_first (child_first3),
+    .decide_entry_first (entry_first3),
+    .decide_child_leads (child_leads3),
+    .decide_entry_leads (entry_leads3),
+    .clear_load         (clear_busy & clear_count[7:6] == 2'd0),
+    .clear_address      (clear_count[5:0]),
+    .clear_limit        (clear_limit),
+    .read_first         (level3_first),
+    .read_smallest      (level3_read),
+    .forward_smallest   (level3_forward),
+    .held_word          (level3_held),
+    .write_pending      (level3_pending)
   );
 
   // LEVEL 4
@@ -749,53 +758,64 @@ module heap_pipeline (
     .ADDRESS_BITS (6),
     .FIRST_INDEX  (85)
   ) u_level4 (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .read             (valid2),
-    .read_address     ({node2, child2}),
-    .capture          (valid3),
-    .capture_address  (node3),
-    .decide           (valid4),
-    .decide_position  (node4[1:0]),
-    .value            (level4_value),
-    .order            (decided45_order),
-    .first            (decided45_first),
-    .clear_load       (clear_busy & clear_count[7:6] == 2'd0),
-    .clear_address    (clear_count[5:0]),
-    .clear_limit      (clear_limit),
-    .read_first       (level4_first),
-    .read_smallest    (level4_read),
-    .forward_smallest (level4_forward),
-    .held_word        (level4_held),
-    .write_pending    (level4_pending)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read               (valid2),
+    .read_address       ({node2, child2}),
+    .capture            (valid3),
+    .capture_address    (node3),
+    .decide             (valid4),
+    .decide_position    (node4[1:0]),
+    .value              (level4_value),
+    .order              (decided45_order),
+    .first              (decided45_first),
+    .decide_descend     (descend45),
+    .decide_child_first (child_first45),
+    .decide_entry_first (entry_first45),
+    .decide_child_leads (child_leads45),
+    .decide_entry_leads (entry_leads45),
+    .clear_load         (clear_busy & clear_count[7:6] == 2'd0),
+    .clear_address      (clear_count[5:0]),
+    .clear_limit        (clear_limit),
+    .read_first         (level4_first),
+    .read_smallest      (level4_read),
+    .forward_smallest   (level4_forward),
+    .held_word          (level4_held),
+    .write_pending      (level4_pending)
   );
 
   // LEVEL 5
   heap_sram_level #(
     .ADDRESS_BITS (8),
-    .FIRST_INDEX  (341)
+    .FIRST_INDEX  (341),
+    .DESCENDS     (1'b0)
   ) u_level5 (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .read             (valid3),
-    .read_address     ({node3, child3}),
-    .capture          (valid4),
-    .capture_address  (node4),
-    .decide           (valid5),
-    .decide_position  (node5),
-    .value            (decided45_child),
-    .order            (decided45_entry_order),
-    .first            (decided45_entry_first),
-    .clear_load       (clear_busy),
-    .clear_address    (clear_count),
-    .clear_limit      (clear_limit),
-    .read_first       (level5_first),
-    .read_smallest    (level5_read),
-    .forward_smallest (level5_forward),
-    .held_word        (level5_held),
-    .write_pending    (level5_pending)
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .scan_en            (scan_en),
+    .read               (valid3),
+    .read_address       ({node3, child3}),
+    .capture            (valid4),
+    .capture_address    (node4),
+    .decide             (valid5),
+    .decide_position    (node5),
+    .value              (decided45_child),
+    .order              (decided45_entry_order),
+    .first              (decided45_entry_first),
+    .decide_descend     (1'b0),
+    .decide_child_first (4'd0),
+    .decide_entry_first (entry_first45),
+    .decide_child_leads (1'b0),
+    .decide_entry_leads (entry_leads45),
+    .clear_load         (clear_busy),
+    .clear_address      (clear_count),
+    .clear_limit        (clear_limit),
+    .read_first         (level5_first),
+    .read_smallest      (level5_read),
+    .forward_smallest   (level5_forward),
+    .held_word          (level5_held),
+    .write_pending      (level5_pending)
   );
 
   // STATUS

@@ -1,7 +1,8 @@
 // One SRAM level of the heap and its word register, which also forwards the word being written.
 module heap_sram_level #(
   parameter int ADDRESS_BITS = 6,   // 6: two 64x256 macros, 8: four 256x128 macros
-  parameter int FIRST_INDEX  = 21   // heap index of the level's first node
+  parameter int FIRST_INDEX  = 21,  // heap index of the level's first node
+  parameter bit DESCENDS     = 1'b1 // 0 when no child moves up into the level
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -15,6 +16,11 @@ module heap_sram_level #(
   input  logic [113:0]            value,
   input  logic [5:0]              order,
   input  logic [3:0]              first,            // smallest position of the updated word, one-hot
+  input  logic                    decide_descend,   // outcome of the decision, with decide
+  input  logic [3:0]              decide_child_first, // smallest position if the child moves up
+  input  logic [3:0]              decide_entry_first, // smallest position if the entry stays
+  input  logic                    decide_child_leads, // the child would be the smallest
+  input  logic                    decide_entry_leads, // the entry would be the smallest
   input  logic                    clear_load,
   input  logic [ADDRESS_BITS-1:0] clear_address,
   input  logic [10:0]             clear_limit,
@@ -50,7 +56,6 @@ module heap_sram_level #(
   logic                    update;           // one node takes a new value, the word is written
   logic [3:0]              update_node [GROUPS];
   logic                    hit;
-  logic [GROUPS-1:0]       take_held;        // one copy for each group of bits
   logic [BANKS-1:0]        take_macro;       // one copy for each bank
 
   assign held_word = {held_order, held_entry[3], held_entry[2], held_entry[1], held_entry[0]};
@@ -158,28 +163,89 @@ module heap_sram_level #(
   // The read outputs are zero except in the cycle after a read. The smallest child from the
   // word register leaves on its own port and the stage ORs it in, so that synthesis keeps
   // the select of the macro data shallow.
-  logic from_macro;
+  //
+  // The forwarded child is the new value or one of the held entries. Its selects are
+  // registered in the cycle of the decision from the stage's smallest position for both
+  // outcomes, so that only a mux on the registered outcome lies between the flops and the
+  // 114-bit select. A copy of each is kept for every group of bits.
+  logic                    from_macro;
+  logic                    forward;
+  logic [3:0]              held_first_next;
+  logic [GROUPS-1:0]       forward_value;      // the new value's node is forwarded
+  logic [3:0]              forward_node [GROUPS];   // the other nodes of a written word
+  logic [3:0]              forward_held [GROUPS];   // the smallest node of a word not written
+  logic [GROUPS-1:0]       outcome_descend;
+  logic [GROUPS-1:0]       outcome_child_leads;
+  logic [GROUPS-1:0]       outcome_entry_leads;
+  logic [3:0]              outcome_child_first [GROUPS];
+  logic [3:0]              outcome_entry_first [GROUPS];
+  logic [GROUPS-1:0]       select_value;
+  logic [3:0]              select_node [GROUPS];
+  logic                    take_held;          // the word register is forwarded, for coverage
 
   assign hit = read_address == held_address;
   assign from_macro = capture & take_macro[0];
+  assign forward = read & hit;
+
+  always_comb
+    if (clear_load)
+      held_first_next = 4'b0001;
+    else if (from_macro)
+      held_first_next = macro_first;
+    else if (capture | update)
+      held_first_next = write_first;
+    else
+      held_first_next = held_first;
 
   for (genvar g = 0; g < GROUPS; g++) begin : forward_select
     (* keep *) always_ff @(posedge clk)
-      if (!rst_n)
-        take_held[g] <= 1'b0;
-      else
-        take_held[g] <= read & hit;
+      if (!rst_n) begin
+        forward_value[g] <= 1'b0;
+        forward_node[g] <= '0;
+        forward_held[g] <= '0;
+      end else begin
+        forward_value[g] <= forward & decide;
+        forward_node[g] <= {4{forward & decide}} & ~(4'b0001 << decide_position);
+        forward_held[g] <= {4{forward & ~decide}} & held_first_next;
+      end
+
+    (* keep *) always_ff @(posedge clk) begin
+      outcome_entry_leads[g] <= decide_entry_leads;
+      outcome_entry_first[g] <= decide_entry_first;
+    end
+
+    if (DESCENDS) begin : child
+      (* keep *) always_ff @(posedge clk) begin
+        outcome_descend[g] <= decide_descend;
+        outcome_child_leads[g] <= decide_child_leads;
+        outcome_child_first[g] <= decide_child_first;
+      end
+    end else begin : no_child
+      assign outcome_descend[g] = 1'b0;
+      assign outcome_child_leads[g] = 1'b0;
+      assign outcome_child_first[g] = '0;
+    end
+
+    assign select_value[g] = forward_value[g]
+                           & (outcome_descend[g] ? outcome_child_leads[g] : outcome_entry_leads[g]);
+    assign select_node[g] = forward_held[g]
+                          | (forward_node[g] & (outcome_descend[g] ? outcome_child_first[g]
+                                                                   : outcome_entry_first[g]));
   end
 
-  assign read_first = ({4{take_macro[0]}} & macro_first) | ({4{take_held[0]}} & write_first);
+  assign take_held = forward_value[0] | (|forward_held[0]);
+
+  assign read_first = ({4{take_macro[0]}} & macro_first) | select_node[0]
+                    | ({4{select_value[0]}} & update_node[0]);
 
   always_comb begin
     read_smallest = '0;
-    forward_smallest = '0;
-    for (int j = 0; j < 4; j++) begin
+    for (int j = 0; j < 4; j++)
       read_smallest = read_smallest | (macro_pick[j] & macro_entry[j]);
-      for (int i = 0; i < 114; i++)
-        forward_smallest[i] = forward_smallest[i] | (take_held[i*GROUPS/114] & write_first[j] & write_entry[j][i]);
+    for (int i = 0; i < 114; i++) begin
+      forward_smallest[i] = select_value[i*GROUPS/114] & value[i];
+      for (int j = 0; j < 4; j++)
+        forward_smallest[i] = forward_smallest[i] | (select_node[i*GROUPS/114][j] & held_entry[j][i]);
     end
   end
 

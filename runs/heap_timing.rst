@@ -214,3 +214,106 @@ Not checked
   the flow repairs at FF.
 - The fakeram views are typical only, so every macro path above is an
   estimate.
+
+Forward select from registers
+-----------------------------
+
+A trial clock tree on an older state of this RTL showed the stage 3 decision
+as the worst path at SS. It ran from the level 4 write flag through the
+forward select of the level 4 word register (about 440 ps, including the OR
+with the macro read), then through the 114-bit child to sibling compare
+(about 390 ps) into ``decided23_child_first``. The committed RTL kept the
+same structure. In its placement the worst paths still ran from
+``decided45_descend`` through the level 4 forward select into the stage 3
+compare. The select of the forwarded child was decoded from the registered
+outcome, then muxed with the held smallest position, and then drove 456
+AND gates through buffer trees.
+
+The forward selects are now registered in the cycle of the decision, with one
+copy for each group of 29 bits:
+
+- the new value's node is forwarded;
+- each other node of a written word is forwarded;
+- the smallest node of a word that is not written is forwarded, taken from
+  the next state of the held smallest position.
+
+The smallest position and the leads flag for both outcomes of the deciding
+stage are registered beside them. That adds no gate after the stage
+compares, and only a mux on the registered outcome lies in front of the
+114-bit select. Level 5 has no child outcome (``DESCENDS`` is 0). The
+forwarded child is now one AND-OR level over the new value and the four held
+entries.
+
+The heap-alone estimate, ``SDFH`` flops, arrangement of run 5:
+
+.. list-table::
+   :header-rows: 1
+
+   * - heap-alone estimate
+     - committed
+     - forward selects registered
+   * - WNS before ``repair_timing``
+     - -148.1 ps
+     - -99.3 ps
+   * - WNS, 60 ps asked
+     - +40.7 ps
+     - +59.9 ps
+   * - WNS, 100 ps asked
+     - not run
+     - +84.7 ps
+   * - SLVT cells after repair, 60 ps asked
+     - 988 of 41,422
+     - 378 of 40,480
+   * - synthesized cells
+     - 40,514
+     - 41,039
+
+Both were placed with ``make place`` in the same worktree. The committed RTL
+reproduced the figures of its CI run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - full placement at SS
+     - committed
+     - forward selects registered
+   * - WNS before ``repair_timing``
+     - -278.1 ps, 79 endpoints
+     - -189.2 ps, 105 endpoints
+   * - WNS / TNS after placement
+     - -3.96 ps / -31.71 ps
+     - -2.71 ps / -33.25 ps
+   * - hold WNS at FF, ideal clocks
+     - -3.23 ps
+     - -10.42 ps
+   * - cells after placement
+     - 58,271
+     - 57,418
+   * - SLVT share
+     - 519 (0.9%)
+     - 291 (0.5%)
+
+The setup repair of the flow stops at zero slack, so the placed WNS of both
+runs ends near zero and cannot show margin. The new placed database was read
+again outside the flow, and ``repair_timing`` was asked for 60 ps. It reached
++14.9 ps with 1,352 SLVT cells. The worst endpoints are now the stage 3
+decision itself (``decided3_descend``, ``level3_take_child``,
+``decided3_child_order``), from the level 4 macro through the compare. The
+forward select no longer appears among them. The same test was not run on
+the committed placement.
+
+The unit testbench passes with seeds 1, 2 and 3 on Verilator and with
+``+short`` on Icarus, and its coverage counts equal those of the committed
+RTL. Over 3.2 million cycles in four seeds, the committed and the changed RTL
+gave the same outputs in every cycle. The same comparison found a planted
+fault in the new select after 2,506 cycles. The top-level bench passed all
+15 runs, and ``make flow-checks`` passed in all three modes and the
+floorplan check.
+
+Open:
+
+- The target of +60 ps at placement on the heap paths is not reached. The
+  stage 3 compare from the level 4 macro is the next path to shorten.
+- TNS at placement is 1.5 ps worse, and hold at FF with ideal clocks moved
+  from -3.2 ps to -10.4 ps. Hold repair was not run.
+- No clock tree, routing or sign-off was run on this RTL.

@@ -1672,6 +1672,72 @@ module kayes_topn_tb;
     end
   endtask
 
+  // CORE RESET RELEASE SEEN FROM THE REGISTER SIDE
+  // The synchronizer releases at the second core_clk edge after the port rises and rst_n two
+  // edges later, so rst_n is high from edge 4. core_in_reset takes it at the next cfg_clk edge.
+  // A CONTROL write taken at edge 4 or earlier therefore gets SLVERR, and a STATUS read taken
+  // at edge 6 or earlier shows CORE_RESET. The write is an ABORT, which has no effect in IDLE.
+  task automatic release_probe(int edge_number, bit read);
+    longint target;
+    logic [1:0] response;
+    logic [31:0] data;
+    string what;
+    what = $sformatf("%s taken at core edge %0d after the core reset", read ? "STATUS read" : "ABORT write", edge_number);
+    csr_lock();
+
+    // fall in a core cycle chosen so that the probed edge is a cfg_clk edge
+    do
+      @(core_sample);
+    while ((cycle + longint'(edge_number)) % 2 != 0);
+    target = cycle + 4 + longint'(edge_number);
+    fork
+      begin
+        #(1 + random_offset_ps());
+        pulse_reset_now(1, 0, core_min_ps(), 0);
+      end
+      begin
+        do
+          @(core_drive);
+        while (cycle != target - 1);
+        if (read) begin
+          csr_araddr = STATUS;
+          csr_arvalid = 1;
+        end else begin
+          csr_awaddr = CONTROL;
+          csr_wdata = ABORT;
+          csr_wstrb = 4'hF;
+          csr_awvalid = 1;
+          csr_wvalid = 1;
+        end
+        @(core_sample);
+        if (core_edges_after_rise != edge_number - 1 || cycle % 2 != 0)
+          fail($sformatf("%s: bench timing, %0d edges after the release", what, core_edges_after_rise));
+        if (read ? !csr_arready : (!csr_awready || !csr_wready))
+          fail($sformatf("%s: not accepted", what));
+        @(core_drive);
+        csr_arvalid = 0;
+        csr_awvalid = 0;
+        csr_wvalid = 0;
+        csr_rready = read;
+        csr_bready = !read;
+        do
+          @(cfg_sample);
+        while (read ? !csr_rvalid : !csr_bvalid);
+        response = read ? csr_rresp : csr_bresp;
+        data = csr_rdata;
+        @(cfg_drive);
+        csr_rready = 0;
+        csr_bready = 0;
+      end
+    join
+    csr_busy = 0;
+
+    if (read && (response != OKAY || data != (edge_number <= 6 ? CORE_RESET : 0)))
+      fail($sformatf("%s: STATUS %h, expected %h", what, data, edge_number <= 6 ? CORE_RESET : 0));
+    if (!read && response != (edge_number <= 4 ? SLVERR : OKAY))
+      fail($sformatf("%s: response %b, expected %b", what, response, edge_number <= 4 ? SLVERR : OKAY));
+  endtask
+
   task automatic test_reset_ports();
     logic [31:0] value;
     logic [1:0] response;
@@ -1888,6 +1954,14 @@ module kayes_topn_tb;
     join
     if (dropped || response != OKAY || value != 32'h400)
       fail($sformatf("a read held through the register reset returned %h", value));
+
+    // a CONTROL write and a STATUS read at each cfg_clk edge around the core reset release
+    for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+      release_probe(edge_number, 0);
+      release_probe(edge_number, 1);
+    end
+    wait_core_ready("ABORT around the core reset release");
+    check_core_cleared("ABORT around the core reset release");
 
     // a row beat waits through the core reset, and START follows its end at every delay
     for (int wait_cycles = 0; wait_cycles < 9; wait_cycles++) begin
@@ -2119,6 +2193,36 @@ module kayes_topn_tb;
     end
   endfunction
 
+  // ONE KEY FROM LOCATOR 2^14
+  // Rows that fail column A only advance the locator. The rows after them share one key and
+  // fill the lanes unevenly, so the fullest-first arbiter inserts them out of locator order
+  // and the heap orders them by locators that share bit 14.
+  function automatic void queue_filtered(int beats);
+    for (int number = 0; number < beats; number++) begin
+      beat_t beat;
+      beat = empty_beat();
+      for (int lane = 0; lane < 4; lane++)
+        set_tuple(beat, lane, tuple_word(random64(), 32'h8000_0000 | 32'(random64()), 32'(random64())), 1);
+      beat.gap = 0;
+      source_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic void queue_one_key(int beats, int pass_percent);
+    logic [63:0] key;
+    key = random64();
+    for (int number = 0; number < beats; number++) begin
+      beat_t beat;
+      beat = empty_beat();
+      for (int lane = 0; lane < 4; lane++)
+        set_tuple(beat, lane, tuple_word(key, chance(pass_percent) ? 32'(random_below(32'h7FFF_FFFF)) : 32'h8000_0000 | 32'(random64()),
+                                         32'(random64())), 1);
+      beat.last = number == beats - 1;
+      beat.gap = 0;
+      source_queue.push_back(beat);
+    end
+  endfunction
+
   task automatic test_ties();
     source_gap_percent = 5;
     sink_ready_percent = 90;
@@ -2156,6 +2260,17 @@ module kayes_topn_tb;
         end
         finish_query($sformatf("N = %0d with %0d survivors", n, survivors));
       end
+
+    // one key at locators from 16,384, in heaps of four and five rows
+    for (int pick = 0; pick < 4; pick++) begin
+      int n;
+      n = 4 + pick % 2;
+      configure(n, 0, 32'h7FFF_FFFF, 0, 32'hFFFF_FFFF);
+      start_query();
+      queue_filtered(4096);
+      queue_one_key(12, pick < 2 ? 90 : 50);
+      finish_query($sformatf("one key from locator 16,384, N = %0d", n));
+    end
   endtask
 
   // RUN SELECTION
