@@ -28,6 +28,15 @@ mutants:
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
 
+# SIGN-OFF
+# Rebuilds every result that it lacks, from synthesis to GDS, then runs the
+# whole sign-off and the project's own checks. Fails if either fails.
+signoff: $(BACKEND_RESULTS)/6_final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
 # CI
 # Bench and mutants, the flow through placement with its checks, and the
 # early constraint run on the placed database.

@@ -20,8 +20,8 @@ BACKEND_RUN = $(ORFS_BACKEND) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" run
 # STAGE INPUTS
 # A change to a stage's scripts restarts the flow from that stage.
 BACKEND_CTS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/config_backend.mk $(FLOW_SDC) \
-	$(addprefix $(FLOW_ROOT)/flow/,cts.tcl post_cts.tcl padding.tcl)
-BACKEND_GRT = $(addprefix $(FLOW_ROOT)/flow/,route.tcl global_routed.tcl reserved_check.tcl)
+	$(addprefix $(FLOW_ROOT)/flow/,cts.tcl post_cts.tcl sram_clocks.tcl padding.tcl)
+BACKEND_GRT = $(addprefix $(FLOW_ROOT)/flow/,route.tcl clock_leaves.tcl port_buffers.tcl global_routed.tcl reserved_check.tcl)
 BACKEND_ROUTE = $(FLOW_ROOT)/flow/reserved_check.tcl
 BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
 

@@ -56,6 +56,9 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/reserved_tracks.tcl
 
 # PLACEMENT
+# A trial at 0.60 (forward-select RTL) spread the cells over most of the L,
+# and read -739 ps at global route with ideal clocks against -291 ps for the
+# d49ad0d RTL at 0.70, both before resistance-aware layer assignment.
 export PLACE_DENSITY = 0.70
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl

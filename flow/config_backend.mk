@@ -21,6 +21,13 @@ export MAX_ROUTING_LAYER = M7
 export PRE_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(BACKEND_DIR)/global_routed.tcl
 export PRE_DETAIL_ROUTE_TCL = $(BACKEND_DIR)/reserved_check.tcl
+# The global router's layer assignment put long nets on M2 and M3 (46 and
+# 36 ohm/um), so the placed design of d49ad0d (ideal clocks, SS) read
+# -291 ps and -17.7 ns TNS at global route against -4 ps at placement. With
+# resistance-aware assignment it read -29 ps and -2.1 ns, with 8% less wire
+# and more of it on M6 and M7. Critical-net priority alone (10%) changed
+# nothing, and the CUGR router overflowed.
+export ENABLE_RESISTANCE_AWARE = 1
 
 # FINISHING
 # Decap cells carry M1 obstructions, which break spacing to wires routed

@@ -8,10 +8,10 @@ set_wire_rc -clock -layers {M6 M7}
 source [file join [file dirname [info script]] padding.tcl]
 
 # SRAM CLOCK PINS
-# The tree builder gives the macros a tree of their own, clocked well ahead of
-# the registers that drive their inputs, which costs hold buffers on every
-# macro input. The clock pins leave the net here, and post_cts.tcl hangs each
-# on the nearest leaf of the register tree.
+# The tree builder would give the macros a tree of its own whose arrival it
+# does not set. The clock pins leave the net here, and sram_clocks.tcl hangs
+# each on the register tree after it is built and balanced, a set time ahead
+# of the registers.
 set ::sram_clock_pins {}
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]

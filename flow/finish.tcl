@@ -17,3 +17,18 @@ if { $taps == 0 } {
 }
 utl::info FLW 721 "$taps tap cells."
 check_placement -verbose
+
+# NOTCH OBSTRUCTIONS
+# The floorplan's obstructions over the notch on the layers that are not
+# routing layers (the threshold-voltage and well layers) come out flagged as
+# system reserved, and the final report, which deletes every obstruction
+# before writing the DEF, then stops (ODB-1111). The flag goes; the database
+# is written with the obstructions still in it.
+set cleared 0
+foreach obstruction [[ord::get_db_block] getObstructions] {
+  if { [$obstruction isSystemReserved] } {
+    $obstruction setIsSystemReserved 0
+    incr cleared
+  }
+}
+utl::info FLW 722 "$cleared system-reserved obstructions cleared."

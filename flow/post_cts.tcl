@@ -32,75 +32,6 @@ proc clock_children { net } {
   return $children
 }
 
-# SRAM CLOCKS ON THE REGISTER TREE
-# A leaf is a net from a buffer of the tree that reaches register clock pins.
-# Each macro takes the leaf of its former clock net, not behind a clock gate,
-# whose driver is nearest to its clock pin. Hung on that leaf, the macro pin
-# ended up to 73 um from the driver and 144 ps behind the registers at FF,
-# which cost a hold buffer chain on every macro input and the same delay on
-# every read path. So the macro gets a buffer of the leaf driver's kind at its
-# clock pin, fed from the net that feeds the leaf driver.
-set ::sram_clock_count 0
-foreach entry $::sram_clock_pins {
-  lassign $entry iterm root
-  set leaves {}
-  set nets [list $root]
-  while { [llength $nets] > 0 } {
-    set net [lindex $nets 0]
-    set nets [lrange $nets 1 end]
-    foreach load [$net getITerms] {
-      set lib_pin [lindex [get_lib_pins -quiet */[[[$load getInst] getMaster] getName]/[[$load getMTerm] getName]] 0]
-      if { [$load isInputSignal] && $lib_pin != "" && [get_property $lib_pin is_register_clock] } {
-        lappend leaves $net
-      }
-    }
-    foreach child [clock_children $net] {
-      set master [[[lindex $child 0] getInst] getMaster]
-      if { ![string match ICG* [$master getName]] } {
-        lappend nets [lindex $child 1]
-      }
-    }
-  }
-  lassign [$iterm getAvgXY] - pin_x pin_y
-  set nearest ""
-  foreach leaf [lsort -unique $leaves] {
-    foreach driver [$leaf getITerms] {
-      if { [$driver isOutputSignal] } {
-        lassign [[$driver getInst] getLocation] x y
-        set distance [expr { abs($x - $pin_x) + abs($y - $pin_y) }]
-        if { $nearest == "" || $distance < $nearest_distance } {
-          set nearest $leaf
-          set nearest_distance $distance
-        }
-      }
-    }
-  }
-  if { $nearest == "" } {
-    utl::error FLW 701 "No register leaf of [$root getName] for [[$iterm getInst] getName]."
-  }
-  foreach driver [$nearest getITerms] {
-    if { [$driver isOutputSignal] } {
-      set leaf_driver [$driver getInst]
-    }
-  }
-  foreach input [$leaf_driver getITerms] {
-    if { [$input isInputSignal] } {
-      set feed [$input getNet]
-    }
-  }
-  set name "sram_clock_[incr ::sram_clock_count]"
-  set buffer [odb::dbInst_create $block [$leaf_driver getMaster] $name]
-  set output [odb::dbNet_create $block ${name}_net]
-  $output setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $output
-  $iterm connect $output
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 702 [format "%s clocked by %s from %s, beside %s." \
-    [[$iterm getInst] getName] $name [$feed getName] [$leaf_driver getName]]
-}
-
 # Register arrivals of a clock at the slow corner, in seconds, by the net
 # that reaches each register, as the SDC's port budgets measure them.
 proc arrivals_by_net { clock } {
@@ -150,6 +81,13 @@ proc early_branches { net target step } {
   }
   list $margin $cells
 }
+
+# SRAM CLOCKS
+# Hung on the register tree ahead of its mean arrival, before the leaves are
+# balanced, so that the balancing sees the load that the chains add to the
+# tree. Hung after it, the chains' first buffers, 45 um out on tree nets
+# above the ungated registers, made those registers up to 100 ps late.
+source [file join [file dirname [info script]] sram_clocks.tcl]
 
 # BALANCE THE LEAVES
 # The tree builder balances gated branches against the free ones only
