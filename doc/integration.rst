@@ -9,10 +9,10 @@ the chip must provide and what it may rely on.
 Outline and placement
 ---------------------
 
-The block is an L. Its bounding box is 260.064 x 162.54 um, and the
-north-east corner of 104.004 x 73.17 um is left to the neighbouring
+The block is an L. Its bounding box is 276.048 x 172.53 um, and the
+north-east corner of 110.43 x 77.76 um is left to the neighbouring
 decompressor, with no cells, no rows and no shapes on M1 to M9. The outline
-is recomputed from the first synthesis and frozen at RTL freeze. The chip
+is frozen at RTL freeze. The chip
 places the block in R0, so the notch faces north-east and the reserved M7
 tracks below line up with the chip's. A block mirrored in x would move them
 off the chip's 0.256 um grid.
@@ -27,7 +27,7 @@ has no synchronizer between them, so any skew between the two pins counts
 against every register access. The chip must balance the two clocks to the
 pins as it balances the leaves of one tree.
 
-Both clock pins are on M7 on the south edge, at about x = 143 um. In the
+Both clock pins are on M7 on the south edge, at about x = 152 um. In the
 shift mode both clock pins run at 100 MHz in phase.
 
 Resets
@@ -135,7 +135,7 @@ Scan
 ----
 
 The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of about
-530 flip-flops each. In the shift mode ``scan_en`` is held at 1, which opens
+550 flip-flops each. In the shift mode ``scan_en`` is held at 1, which opens
 every clock gate, and both clocks run at 100 MHz. In the functional mode
 ``scan_en`` must be tied to 0. The four reset synchronizer cells are the only
 flip-flops outside the chains. The fakeram macros are not covered by scan.

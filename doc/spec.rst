@@ -783,9 +783,21 @@ register access crosses between them and a skew between the trees counts
 against those paths like any other. Clock trunks, from the port to the last
 buffers before the flip-flops, route only on M6 and M7 apart from via stacks
 and pin stubs. Both clock pins are on M7 on the south edge at about 0.55W
-(x = 143 um), close to the inner corner of the L, so the trunk reaches the
+(x = 152 um), close to the inner corner of the L, so the trunk reaches the
 west part and the south-east leg alike. The trees are built for the sign-off
 limit of 60 ps slew at the register clock pins at the typical corner.
+
+The eight macros are clocked ahead of the registers, each by a chain of
+buffers from the ungated ``core_clk`` tree. Their clock-to-output is 218 ps
+at every corner, so the early clock costs no hold on the read side; it gives
+the read paths into the stage decisions and the hold of the macro inputs the
+lead, and takes it from the setup of the macro inputs, which have the most
+slack. The chains are built for 80 ps ahead of the registers' mean at SS
+before the leaves are balanced; the balancing then raises that mean, so on
+the tree of the forward-select RTL the macros led by about 120 to 145 ps
+(chains at 254 to 275 ps, register mean 397.7 ps), and the level 5 address
+inputs missed setup by up to 19 ps before global routing. A smaller lead is
+open.
 
 Clock gates are ``clock_gate`` instances of ``ICGx1_ASAP7_75t_R`` with
 ``scan_en`` on the test enable. They gate each FIFO entry, the heap flip-flop
@@ -889,7 +901,7 @@ cycles, which covers the core's 4. A longer reset has the same outcome.
 Scan
 ----
 
-The design has full scan with 16 chains of about equal length (about 530
+The design has full scan with 16 chains of about equal length (about 550
 flip-flops each), stitched by placement after global placement. The four
 synchronizer cells of ``reset_sync`` (asynchronous set and reset, no scan
 equivalent in the kit) are the only flip-flops outside the chains. The two
@@ -909,43 +921,39 @@ Outline
 
 The block is an L. Its bounding box is W x H with W/H = 1.6, and the
 north-east corner of 0.4W x 0.45H belongs to the neighbouring decompressor.
-The area is set for a starting utilization of 52% over the L, counting cells
-and macros.
+The core stands 0.54 um (10 sites, 2 rows) inside the die. The outline was
+sized from the synthesized netlist of d49ad0d, with every flip-flop at scan
+flip-flop size, for a starting utilization of 52% of the core L, counting
+cells and macros.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - value
-   * - flip-flops, about 8,500 at 0.36 um2 (SDFHx1)
-     - 3,060 um2
-   * - other cells, about 41,500 at 0.075 um2
-     - 3,110 um2
+   * - cells after the scan swap and tap cells (floorplan of d49ad0d)
+     - 8,124 um2
    * - macros, 4 x 33.25 x 46.8 um plus 4 x 16.72 x 84.0 um
      - 11,842 um2
    * - total
-     - 18,010 um2
-   * - L area at 52%
-     - 34,640 um2
-   * - bounding box (L / 0.82)
-     - 42,250 um2
-   * - H, rounded to 602 rows of 0.27 um
-     - 162.54 um
-   * - W = 1.6H (4,816 sites of 0.054 um)
-     - 260.064 um
+     - 19,966 um2
+   * - H, 639 rows of 0.27 um
+     - 172.53 um
+   * - W = 1.6H, 5,112 sites of 0.054 um
+     - 276.048 um
    * - notch, 0.4W x 0.45H on the site and row grid
-     - 104.004 x 73.17 um
+     - 110.43 x 77.76 um
    * - west part, full height
-     - 156.06 x 162.54 um
+     - 165.618 x 172.53 um
    * - south-east leg
-     - 104.004 x 89.37 um
-   * - L area, utilization
-     - 34,660 um2, 52.0%
+     - 110.43 x 94.77 um
+   * - core L area, utilization
+     - 38,556 um2, 51.8%
 
-Cells alone fill only 27% of the area outside the macros. The rest goes to
-the padding of the yield rules, the hold cells at the macro inputs and the
-routing of the 512-bit row bus. The outline is recomputed from the first
-synthesis, and it joins the locked targets at RTL freeze.
+Cells alone fill only 30% of the core outside the macros. The rest goes to
+the padding of the yield rules, the hold cells at the macro inputs, the
+clock tree and the routing of the 512-bit row bus. The outline joins the
+locked targets at RTL freeze.
 
 The die area is the bounding box. The notch has no rows and no cells and is
 covered by a routing blockage on M1 to M9, and the power grid stops at its
@@ -1054,7 +1062,7 @@ Pins
      - ``rows_tdata``, ``rows_tkeep``, ``rows_tlast``, ``rows_tvalid``,
        ``rows_tready``
      - 579
-     - M4, M6
+     - M4
    * - south
      - ``results_*`` (131), ``csr_*`` (98), ``scan_*`` (33), resets (2)
      - 264
@@ -1064,11 +1072,13 @@ Pins
      - 2
      - M7, off the reserved tracks
 
-The 579 row pins take about 68 um of the west edge. On every third track of
-M4 (0.144 um) and M6 (0.192 um) that edge holds about 820 pins, so the row
-pins use 70% of it. All 60 ``rows_tkeep`` bits other than bit 16t are ports
-without a load. The south pins sit near their units, results and CSR in the
-south-west and scan pins spread along the edge.
+The 579 row pins sit on every fifth M4 track (0.240 um), tuple 0 to the
+south with its presence bits after its data and the handshake between
+tuples 1 and 2, and take 139 um of the 172.5 um west edge, centred on it.
+All 60 ``rows_tkeep`` bits other than bit 16t are ports without a load. The
+south pins sit on every fourth M5 track (0.192 um) from x = 4 um to 55 um,
+beside the CSR and drain logic. The clock pins enter on M7 at 0.55 W, on
+free tracks between the reserved ones, 1.024 um apart.
 
 Power grid
 ~~~~~~~~~~
@@ -1100,8 +1110,9 @@ Physical rules
 - Every fourth vertical M7 track, at x = 0.016 + 0.256k um from the die
   origin, carries no shape of the block. Routing obstructions cover these
   tracks before global routing.
-- SLVT is at most 32% of cells and LVT is free. We plan SLVT on the compare
-  cones of stages 1 to 4, which we expect to stay near 12% of the cells.
+- SLVT is at most 32% of cells and LVT is free. Synthesis maps to LVT only,
+  and timing repair swaps cells on failing paths to SLVT; the placement of
+  d49ad0d had 0.9% SLVT cells and its clock tree stage 4.8%.
 
 Timing budget
 -------------
@@ -1205,9 +1216,11 @@ select took 365 ps to reach the compare and the compare 420 ps (Placement of
 commit d49ad0d).
 
 At FF the macros need 50 ps of hold (55 ps derated) against a flip-flop
-clock-to-output of 38 to 47 ps, so every driven macro input needs a delay
-cell. That is 1,608 inputs (the write data, address, write enable and chip
-enable of the eight macros), an estimate on the same views.
+clock-to-output of 38 to 47 ps. With the macros clocked with the registers,
+every driven macro input would need a delay cell: 1,608 inputs (the write
+data, address, write enable and chip enable of the eight macros), an
+estimate on the same views. The early macro clock (Clocking) covers most of
+that hold.
 
 Reset ports are asynchronous. Their assertion paths through the synchronizer
 cells to the gated ports are not timed against a clock, and the release is

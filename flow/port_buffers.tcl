@@ -5,9 +5,10 @@
 # input of its chain. On the routed database of d49ad0d two of them,
 # scan_in[13] and scan_in[15], still met a flip-flop with no buffer between.
 # Each input port whose net reaches a cell other than a buffer or delay cell
-# gets a BUFx2 beside it, and every port buffer is kept from later repair,
-# whose buffer removal could take it out again. Outputs are driven by port
-# buffers or, where the RTL ties them, by tie cells.
+# gets a BUFx2 beside it. Outputs are driven by port buffers or, where the
+# RTL ties them, by tie cells. Port buffers must stay free for repair: marked
+# as fixed, they stopped the hold repair of global routing, which buffers
+# after a port by moving its loads (RSZ-3009 on rows_tdata[424]).
 set block [ord::get_db_block]
 set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
@@ -17,20 +18,16 @@ proc buffer_like { inst } {
 }
 
 set added 0
-set kept 0
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if { $net == "NULL" || [$net getSigType] != "SIGNAL" } {
     continue
   }
   set bare 0
-  set buffers {}
   set input [expr { [$bterm getIoType] == "INPUT" }]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if { [buffer_like $inst] } {
-      lappend buffers $inst
-    } elseif { $input } {
+    if { ![buffer_like $inst] && $input } {
       set bare 1
     }
   }
@@ -47,12 +44,7 @@ foreach bterm [$block getBTerms] {
     set box [$bterm getBBox]
     $buffer setLocation [$box xMin] [$box yMin]
     $buffer setPlacementStatus PLACED
-    lappend buffers $buffer
     utl::info FLW 730 "[$bterm getName] gets $name."
   }
-  foreach buffer $buffers {
-    $buffer setDoNotTouch 1
-    incr kept
-  }
 }
-utl::info FLW 731 "$added port buffers added, $kept port buffers kept from repair."
+utl::info FLW 731 "$added port buffers added."

@@ -132,3 +132,45 @@ the repair of that stage.
      - not routed
      - 7,486 hold buffers
      - 06_clock_tree_d49ad0d.rst
+   * - routed, d49ad0d
+     - d49ad0d tree, global route without repair or resistance-aware
+       layers
+     - GDS, signoff layout checks
+     - -538 (sign-off, SS)
+     - -53.4
+     - -82 (sign-off, FF)
+     - 0
+     - 0 (detailed route); sign-off drc passed
+     - not counted
+     - 07_global_route_gap.rst
+   * - placement 8
+     - d0728ce (forward selects registered), density 0.70
+     - placement
+     - -2.71
+     - -0.03
+     - -10.4
+     - not run
+     - not routed
+     - 57,418
+     - heap_timing.rst
+   * - clock tree 4
+     - d0728ce, 06d92d2 flow: SRAM chains, leaf balancing after them
+     - clock tree
+     - -5.96
+     - -0.05
+     - +6.25
+     - not run
+     - not routed
+     - 7,111 hold buffers
+     - 08_first_full_pass.rst
+   * - global route 1
+     - as clock tree 4, resistance-aware layers, leaf drivers moved,
+       clock nets marked
+     - global route with repair
+     - -2.52
+     - -0.003
+     - +8.16
+     - 0
+     - not routed
+     - 67,724 cells
+     - 08_first_full_pass.rst

@@ -1,5 +1,7 @@
 include = "signoff/kayes_topn.limits.toml"
 design = "design.json"
+# 67,000 cells flat: every tool gets three times its usual time.
+patience = 3
 
 [files]
 synth = "build/flow/results/1_2_yosys.v"
