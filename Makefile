@@ -34,7 +34,7 @@ early: $(FLOW_RESULTS)/3_place.odb
 signoff: $(BACKEND_RESULTS)/6_final.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 # CI

@@ -134,8 +134,8 @@ M9 pins comes on top and is the chip's budget.
 Scan
 ----
 
-The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of about
-550 flip-flops each. In the shift mode ``scan_en`` is held at 1, which opens
+The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 573 or
+574 flip-flops each. In the shift mode ``scan_en`` is held at 1, which opens
 every clock gate, and both clocks run at 100 MHz. In the functional mode
 ``scan_en`` must be tied to 0. The four reset synchronizer cells are the only
 flip-flops outside the chains. The fakeram macros are not covered by scan.

@@ -901,7 +901,7 @@ cycles, which covers the core's 4. A longer reset has the same outcome.
 Scan
 ----
 
-The design has full scan with 16 chains of about equal length (about 550
+The design has full scan with 16 chains of about equal length (573 or 574
 flip-flops each), stitched by placement after global placement. The four
 synchronizer cells of ``reset_sync`` (asynchronous set and reset, no scan
 equivalent in the kit) are the only flip-flops outside the chains. The two

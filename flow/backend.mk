@@ -25,7 +25,7 @@ BACKEND_GRT = $(addprefix $(FLOW_ROOT)/flow/,route.tcl clock_leaves.tcl port_buf
 BACKEND_ROUTE = $(FLOW_ROOT)/flow/reserved_check.tcl
 BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
 
-.PHONY: cts grt route finish gds backend-copy
+.PHONY: cts grt route finish gds backend-copy routed-picture
 
 cts: $(BACKEND_RESULTS)/4_cts.odb
 grt: $(BACKEND_RESULTS)/5_1_grt.odb
@@ -53,3 +53,8 @@ $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FINISH)
 
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.odb
 	$(ORFS_BACKEND) do-gds
+
+# LAYOUT PICTURE OF THE ROUTED DATABASE
+routed-picture: $(BACKEND_RESULTS)/6_final.odb
+	RESULTS_DIR=$(BACKEND_RESULTS) PICTURE_DB=6_final.odb PICTURE=$(FLOW_ROOT)/doc/layout_routed.png \
+		QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(FLOW_ROOT)/flow/picture.tcl

@@ -10,72 +10,78 @@ a 128-bit AXI4-Stream. N (1 to 1,024), the column bounds and status sit
 behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 (937.5 ps) on an L-shaped outline.
 
-![placed layout](doc/layout_placed.png)
+![routed layout](doc/layout_routed.png)
 
 ## Status
 
-Not signed off. The design is built at full size with all eight macros,
-placed on its L floorplan, and its clock trees are built (`make cts`).
-Global and detailed routing, GDS and the whole `signoff` run are still to
-come. The RTL is not frozen.
+Not signed off. The design is built at full size with all eight macros and
+taken to a routed database and GDS (`make gds`). The whole `signoff` run
+has been made on that layout once; its verdicts are below and in
+runs/08_first_full_pass.rst. The RTL is not frozen: the setup misses after
+routing may still call for an RTL change.
 
-Figures below come from commit `d49ad0d` unless the row says otherwise; the
-RTL and constraints have not changed since. The bench, coverage and mutant
-figures are from `signoff run --only` runs on the RTL; the placed figures
-from the CI run of that commit (`make ci`, flow through placement, ideal
-clocks, placement parasitics, 5% derates and the SDC's uncertainty); the
-clock tree figures from `make cts` on that placement (runs/06_clock_tree_d49ad0d.rst,
-propagated tree, placement parasitics, both corners). SRAM-based timing
-rests on the fakeram typical-only views and is an estimate.
+Figures come from commit 740ad6e (RTL of d0728ce, flow of 06d92d2 and
+740ad6e) unless the row says otherwise. Bench, coverage and mutant figures
+are from `signoff run --only` runs on that RTL; placement, clock tree and
+global route figures from the flow's own reports (placement parasitics or
+global-route parasitics, both corners); routed figures from the whole
+`signoff run` on the routed database. SRAM-based timing rests on the
+fakeram typical-only views and is an estimate.
 
 | target | goal | measured | state |
 |---|---|---|---|
-| `core_clk` setup at SS, placed | WNS no worse than -47 ps | -4.0 ps (TNS -0.03 ns), runs/03_placed_d49ad0d.rst | met |
-| `core_clk` and `cfg_clk` setup and hold after the clock tree | 0 ps | setup -38.4 ps (TNS -3.10 ns) at SS, hold +7.5 ps at FF, runs/06_clock_tree_d49ad0d.rst | open |
-| `core_clk` and `cfg_clk` setup and hold at SS and FF, routed | 0 ps | not run (no routed database) | open |
+| `core_clk` setup at SS, placed | WNS no worse than -47 ps | -2.71 ps (TNS -0.03 ns), runs/heap_timing.rst | met |
+| setup and hold after the clock tree | 0 ps | setup -5.96 ps (TNS -0.05 ns) at SS, hold +6.25 ps at FF, 7,111 hold buffers, runs/08_first_full_pass.rst | open |
+| setup and hold at global route | 0 ps | setup -2.52 ps (TNS -0.003 ns), hold +8.16 ps, no overflow, runs/08_first_full_pass.rst | open |
+| setup and hold, routed and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup -84.6 ps at SS (164 endpoints, TNS -4.76 ns); hold -39.0 ps at SS, -10.6 ps at FF | open |
+| slew (`signoff` electrical) | at most 320 ps | 136 pins over at SS, 390.6 ps worst | open |
+| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 48.2 ps at one of 796 port registers; slew met | open |
+| detailed routing | no violation | 0 after 8 passes, 646 mm of wire | met |
+| placement, macros, grid, routing, drc, lvs, parasitics, corners (`signoff`) | pass | passed in substance in the whole run; failed only on stale pending rows, now removed | met, run again to confirm |
+| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | as above | met, run again to confirm |
+| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% VDD, 0.83% VSS (ideal supplies over the M9 pins) | met |
+| power (`signoff` power) | recorded | 67.8 mW on the bench workload | |
 | ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s | met |
 | boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles | 5 cycles | met |
 | drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles | met |
-| ingest at one survivor per 2.2 cycles | recorded | 66.949 GB/s | |
-| boundary for four survivors in one beat | recorded | 11 cycles | |
-| bench on the RTL | all runs pass | 11 of 11 runs | met |
-| coverage | 90% of lines and branches | 98.3% lines (629 of 640), 98.4% branches (250 of 254) | met |
-| mutants | 26 of 30, and 14 of 20 in control | 27 of 30, 17 of 20 | met |
-| cells, synthesized | about 50,000 | 59,994 at `FIFO_DEPTH` 6 | over (heap about twice its estimate) |
-| SLVT share | at most 32% of cells | 0.9% of 58,271 cells after placement | met at placement |
-| starting utilization over the L | 52% | 52.0% after placement (cells 8,202 um2, macros 11,842 um2, L 38,556 um2) | met |
-| scan | 16 chains, full scan | 16 chains stitched by location after global placement | placed |
-| static IR drop | at most 3% per rail | not measured | open |
-| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | not run on a routed database (`make rule-report`) | open |
-| scan shift through every chain | all chains | not run on a final netlist (`make scan-shift-sim`) | open |
-| four-state run, no control output unknown after reset | none unknown | not run on a final netlist (`make four-state-sim four-state-gates`) | open |
-| `signoff run` whole | SIGNOFF PASS | not run | open |
+| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim passed | met |
+| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258) | met |
+| mutants | 85% of 30, and 70% of 20 in control | 28 of 30, 17 of 20 | met |
+| cells, synthesized | about 50,000 | 56,621; 67,724 after the tree and repair | over |
+| SLVT share | at most 32% of cells | 1.6% of 67,651 cells, routed | met |
+| starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 54.9% routed | met |
+| scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted | met |
+| four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist | met |
+| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 445, 0, 0 | open |
+| `signoff run` whole | SIGNOFF PASS | SIGNOFF FAIL: open slack, clocks, electrical; the rest failed only on stale pending rows | open |
 
 Open items are listed with their figures in `signoff/pending`. No bench
 item is pending, so there is no `tb/pending`.
 
 What is known to be weak:
 
-- Setup after the clock tree misses by 38 ps at SS with placement
-  parasitics, and global routing of that tree read -220 ps before its
-  repair. The worst paths run from a level 3 or 4 macro through a 114-bit
-  compare into the stage 3 decision (runs/06_clock_tree_d49ad0d.rst).
-  A change of the heap's forward select shortened those paths by 89 ps
-  before repair at placement, but has no clock tree or routing yet and is
-  not in the RTL.
-- Six mutants survive within the bars: two heap compare bits that only
-  locators above about 2^14 and 2^38 reach, a clock inversion on the core
-  reset synchronizer, and three in the level 1 select of `heap_pipeline`.
-  Four of them act only on locator bits 23 and above, which no bench within
-  the mutant run's time limit reaches. The other two want better tests.
-- The own checks (`flow/own_checks.mk`) were each seen to fail on a doctored
-  input and to pass on the clock tree database, but none has run on a routed
-  database or final netlist, and the rule report's trunk count was judged
-  only on a small routed test case.
-- The clock tree needs 7,486 hold buffers, most on scan paths and macro
-  inputs.
+- Timing after routing misses: setup by 85 ps at SS, hold by up to 39 ps
+  on scan inputs, slew at 136 pins. No repair or ECO after detailed routing
+  has been run yet; the global-route repair ended at -2.5 ps, so the loss
+  is from global-route parasitics to extraction.
+- The macros are clocked about 120 to 145 ps ahead of the registers, not the
+  80 ps asked, because the leaf balancing after the chains raises the
+  registers' mean. The level 5 address inputs pay for it.
+- The whole run was made with the old pending list; no run with the new one
+  has been made, so SIGNOFF OPEN is expected but not shown.
+- 445 short clock trunk wires below M6 (rule report).
+- 7,111 hold buffers after the tree, most on scan paths.
+- Five mutants survive within the bars: two heap compare bits that only
+  locators above 2^14 and 2^38 reach, and three in the level 1 select of
+  `heap_pipeline` (line 608). They want better tests; a one-key run from
+  locator 2^14 did not kill the first.
+- The flow SDC times `scan_en` against the functional clock, so the clock
+  gates' test enables miss setup there (-6 ps after the tree); sign-off
+  holds `scan_en` by case analysis and does not time them.
+- `make signoff` has not been run end to end from a clean checkout; the
+  layout here was built stage by stage with the same scripts.
 - ROWS above 2^32 and the wrap of INSERTS are not simulated.
-- The synthesized netlist is about 20% over the planned 50,000 cells.
+- The synthesized netlist is about 13% over the planned 50,000 cells.
 
 ## Layout of the repository
 
@@ -107,6 +113,8 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the ASAP7 platform, Yosys with
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make finish`, `make gds` | clock trees, global and detailed routing, fill and final reports, GDS, each stage saving its database |
+| `make signoff` | rebuilds what is missing up to GDS, then the whole `signoff run` and the own checks |
+| `make routed-picture` | `doc/layout_routed.png` from the routed database |
 | `make own-checks` | the project's own checks on the final database: rule report, scan shift, four-state runs and the targets that `signoff` does not measure |
 | `make cases` | regenerates `tests/cases/` |
 | `make credit-model` | the ingest credit model |
