@@ -21,15 +21,17 @@ BACKEND_RUN = $(ORFS_BACKEND) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" run
 # A change to a stage's scripts restarts the flow from that stage.
 BACKEND_CTS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/config_backend.mk $(FLOW_SDC) \
 	$(addprefix $(FLOW_ROOT)/flow/,cts.tcl post_cts.tcl sram_clocks.tcl padding.tcl)
-BACKEND_GRT = $(addprefix $(FLOW_ROOT)/flow/,route.tcl clock_leaves.tcl port_buffers.tcl global_routed.tcl reserved_check.tcl)
+BACKEND_GRT = $(addprefix $(FLOW_ROOT)/flow/,route.tcl routing_layers.tcl clock_leaves.tcl port_buffers.tcl global_routed.tcl reserved_check.tcl)
 BACKEND_ROUTE = $(FLOW_ROOT)/flow/reserved_check.tcl
+BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl routing_layers.tcl padding.tcl reserved_check.tcl)
 BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
 
-.PHONY: cts grt route finish gds backend-copy routed-picture
+.PHONY: cts grt route eco finish gds backend-copy routed-picture
 
 cts: $(BACKEND_RESULTS)/4_cts.odb
 grt: $(BACKEND_RESULTS)/5_1_grt.odb
-route: $(BACKEND_RESULTS)/5_route.odb
+route: $(BACKEND_RESULTS)/5_3_fillcell.odb
+eco: $(BACKEND_RESULTS)/5_route.odb
 finish: $(BACKEND_RESULTS)/6_final.odb
 gds: $(BACKEND_RESULTS)/6_final.gds
 
@@ -45,8 +47,15 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_CTS)
 $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_GRT)
 	$(ORFS_BACKEND) do-5_1_grt
 
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_ROUTE)
-	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_ROUTE)
+	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell
+
+# POST-ROUTE REPAIR
+# flow/eco.tcl repairs the routed and filled database against its own
+# extraction and writes 5_route.odb and 5_route.sdc, which ORFS's finishing
+# steps read.
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_ECO)
+	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FINISH)
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -51,3 +51,67 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 utl::info FLW 733 "$moved of $leaf_count leaf drivers moved to their registers."
+
+# CLOCK GATES BESIDE THEIR TREES
+# The tree builder starts each gated tree at its registers and leaves the
+# clock gate where placement put it. On the routed database of d0728ce two
+# gates stood far from the root buffer that is their only load:
+# heap/u_level4/node[3] 52 um away, east of the level 4 macros with its
+# registers west of them, and heap/u_level3/node[2] 30 um away. The gate's
+# x1 output then drove 13.5 fF, its output slew was 210 ps at SS, and that
+# branch came 116 ps after the registers it feeds, which cost -84.6 ps of
+# setup and -39.0 ps of hold at sign-off. Each gate that stands more than
+# the leaf reach from the median of its loads moves to that median, so that
+# the tree's strong buffer drives the long wire instead. The legalization
+# that follows places it on the nearest free site.
+set gates_moved 0
+set gate_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  set lib_cell [lindex [get_lib_cells -quiet */[$master getName]] 0]
+  if { $lib_cell == "" || [get_property $lib_cell is_buffer] || [get_property $lib_cell is_inverter] } {
+    continue
+  }
+  set gated ""
+  set is_gate 0
+  foreach iterm [$inst getITerms] {
+    set lib_pin [lindex [get_lib_pins -quiet */[$master getName]/[[$iterm getMTerm] getName]] 0]
+    if { $lib_pin == "" } {
+      continue
+    }
+    if { [$iterm isInputSignal] && [get_property $lib_pin is_clock] && ![get_property $lib_pin is_register_clock] } {
+      set is_gate 1
+    }
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      set gated [$iterm getNet]
+    }
+  }
+  if { !$is_gate || $gated == "" } {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$gated getITerms] {
+    if { [$iterm getInst] == $inst } {
+      continue
+    }
+    lassign [$iterm getAvgXY] - x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if { [llength $xs] == 0 } {
+    continue
+  }
+  incr gate_count
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set median_x [lindex $xs [expr { [llength $xs] / 2 }]]
+  set median_y [lindex $ys [expr { [llength $ys] / 2 }]]
+  lassign [$inst getLocation] x y
+  if { abs($x - $median_x) + abs($y - $median_y) > [ord::microns_to_dbu $leaf_reach] } {
+    utl::info FLW 735 "Clock gate [$inst getName] moved [format %.1f [expr { (abs($x - $median_x) + abs($y - $median_y)) / double([ord::microns_to_dbu 1.0]) }]] um to its loads."
+    $inst setLocation $median_x $median_y
+    incr gates_moved
+  }
+}
+utl::info FLW 734 "$gates_moved of $gate_count clock gates moved to their loads."

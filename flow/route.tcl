@@ -9,14 +9,6 @@ source [file join [file dirname [info script]] port_buffers.tcl]
 detailed_placement
 check_placement -verbose
 
-# LAYER ADJUSTMENTS
-# The platform derates every layer by a quarter. Pin access needs that on M2
-# and M3 only. With the stock value the placed design overflowed by 30 in the
-# macro channels, with these by none.
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4 0.15
-set_global_routing_layer_adjustment M5-M7 0.05
-
 # CLOCK NET TYPES
 # The global router gives the clock layer range only to nets marked as clock
 # nets that clock no register directly. The tree builder marks the nets that
@@ -67,12 +59,8 @@ foreach clock_port {core_clk cfg_clk} {
   utl::info FLW 732 "$marked nets of the $clock_port network marked as clock nets."
 }
 
-# LAYERS
-# The global router takes the clock range for every clock net that reaches no
-# register clock pin, which are the trunks from the ports to the last buffers
-# before the flip-flops and the macros. The detailed router follows its guides,
-# with via stacks and pin stubs below M6.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M6-M7
+# LAYER ADJUSTMENTS AND LAYERS
+source [file join [file dirname [info script]] routing_layers.tcl]
 
 # CLOCK RULES
 # The tree builder gives its root nets a double-spacing rule. On this floorplan

@@ -1,0 +1,167 @@
+# POST-ROUTE REPAIR
+# Global-route parasitics misjudge the routed design: on the routed database
+# of d0728ce the stage at global route read -2.5 ps of setup, and sign-off's
+# extraction -84.6 ps, 164 endpoints, with 136 pins over the slew limit. This
+# stage extracts the routed database, repairs slew, setup and hold against
+# those parasitics at both corners, legalizes only the new and changed cells,
+# reroutes the nets that they touch, and extracts once more to report what
+# the repair left. It reads 5_3_fillcell.odb and writes 5_route.odb and its
+# SDC for the finishing steps.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5 }]
+set eco_hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
+
+# EXTRACTION
+# The kit's extraction rules know no via resistance, so each cut gets the
+# platform's own figure from setRC.tcl, in ohms. The rules hold one corner;
+# both timing corners read the same parasitics.
+set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+dict for {layer ohms} $cut_ohms {
+  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+define_process_corner -ext_model_index 0 X
+proc extract_and_read { name } {
+  set spef $::env(OBJECTS_DIR)/$name.spef
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+proc eco_report { title } {
+  puts "ECO $title"
+  report_worst_slack -max
+  report_tns -max
+  report_worst_slack -min
+  report_tns -min
+  report_check_types -max_slew -max_capacitance -violators
+  puts "ECO $title slew violations: [sta::max_slew_violation_count]"
+  puts "ECO $title capacitance violations: [sta::max_capacitance_violation_count]"
+}
+
+extract_and_read 5_4_eco_before
+eco_report "before repair"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+
+# WHAT MAY MOVE
+# Every placed cell is locked, so that the legalization after the repair
+# moves only the cells that the repair adds or resizes. The cells' old
+# masters, places and connections are kept to find the nets to reroute.
+remove_fillers
+set old_status [dict create]
+set old_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set old_status $inst [$inst getPlacementStatus]
+  dict set old_cells $inst [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if { [$inst getPlacementStatus] == "PLACED" } {
+    $inst setPlacementStatus LOCKED
+  }
+}
+proc net_pins { net } {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+  dict set old_pins $net [net_pins $net]
+}
+
+# REPAIR
+source [file join [file dirname [info script]] routing_layers.tcl]
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $eco_hold_margin -verbose
+
+# LEGALIZATION
+# Resized cells are set free; new cells are free already.
+set changed_cells 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $old_cells $inst] } {
+    continue
+  }
+  if { [[$inst getMaster] getName] != [lindex [dict get $old_cells $inst] 0] } {
+    $inst setPlacementStatus PLACED
+    incr changed_cells
+  }
+}
+source [file join [file dirname [info script]] padding.tcl]
+detailed_placement
+check_placement -verbose
+foreach inst [$block getInsts] {
+  if { [dict exists $old_status $inst] } {
+    $inst setPlacementStatus [dict get $old_status $inst]
+  }
+}
+global_connect
+
+# NETS TO REROUTE
+# A net is rerouted when its pins changed, or when a cell on it was resized
+# or moved.
+set moved_cells {}
+foreach inst [$block getInsts] {
+  if { [dict exists $old_cells $inst] } {
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    if { $now != [dict get $old_cells $inst] } {
+      lappend moved_cells $inst
+    }
+  }
+}
+set reroute [dict create]
+foreach inst $moved_cells {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm getNet] != "NULL" } {
+      dict set reroute [$iterm getNet] 1
+    }
+  }
+}
+foreach net [$block getNets] {
+  if { ![dict exists $old_pins $net] || [net_pins $net] != [dict get $old_pins $net] } {
+    dict set reroute $net 1
+  }
+}
+set destroyed 0
+foreach net [dict keys $reroute] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+utl::info FLW 740 "[expr { [llength [$block getInsts]] - [dict size $old_cells] }] cells added, $changed_cells resized,\
+  [llength $moved_cells] changed or moved; $destroyed nets to reroute."
+global_route -end_incremental
+
+# DETAILED ROUTING
+source [file join [file dirname [info script]] reserved_check.tcl]
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+  -droute_end_iter 64 -verbose 1
+set violations [detailed_route_num_drvs]
+if { $violations > 0 } {
+  utl::error FLW 741 "$violations routing violations after the repair."
+}
+
+# FILL AND RESULT
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+extract_and_read 5_4_eco_after
+eco_report "after repair"
+report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_checks -path_delay min -group_path_count 3 -digits 1
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
