@@ -5,8 +5,8 @@
 # stage extracts the routed database, repairs slew, setup and hold against
 # those parasitics at both corners, legalizes only the new and changed cells,
 # reroutes the nets that they touch, and extracts once more to report what
-# the repair left. It reads 5_3_fillcell.odb and writes 5_route.odb and its
-# SDC for the finishing steps.
+# the repair left. It reads 5_3_fillcell.odb and writes 5_4_eco_repaired.odb, which
+# eco_route.tcl routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -14,35 +14,7 @@ set block [ord::get_db_block]
 set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5 }]
 set eco_hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 
-# EXTRACTION
-# The kit's extraction rules know no via resistance, so each cut gets the
-# platform's own figure from setRC.tcl, in ohms. The rules hold one corner;
-# both timing corners read the same parasitics.
-set cut_ohms {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
-dict for {layer ohms} $cut_ohms {
-  [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
-proc extract_and_read { name } {
-  set spef $::env(OBJECTS_DIR)/$name.spef
-  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $spef
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
-  }
-}
-
-proc eco_report { title } {
-  puts "ECO $title"
-  report_worst_slack -max
-  report_tns -max
-  report_worst_slack -min
-  report_tns -min
-  report_check_types -max_slew -max_capacitance -violators
-  puts "ECO $title slew violations: [sta::max_slew_violation_count]"
-  puts "ECO $title capacitance violations: [sta::max_capacitance_violation_count]"
-}
-
+source [file join [file dirname [info script]] eco_extract.tcl]
 extract_and_read 5_4_eco_before
 eco_report "before repair"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
@@ -146,22 +118,11 @@ utl::info FLW 740 "[expr { [llength [$block getInsts]] - [dict size $old_cells] 
   [llength $moved_cells] changed or moved; $destroyed nets to reroute."
 global_route -end_incremental
 
-# DETAILED ROUTING
-source [file join [file dirname [info script]] reserved_check.tcl]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
-  -droute_end_iter 64 -verbose 1
-set violations [detailed_route_num_drvs]
-if { $violations > 0 } {
-  utl::error FLW 741 "$violations routing violations after the repair."
+set unrouted 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+    incr unrouted
+  }
 }
-
-# FILL AND RESULT
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-extract_and_read 5_4_eco_after
-eco_report "after repair"
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+utl::info FLW 742 "$unrouted nets without wires after global routing."
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb
