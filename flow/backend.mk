@@ -23,7 +23,7 @@ BACKEND_CTS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/config_backend.mk $(
 	$(addprefix $(FLOW_ROOT)/flow/,cts.tcl post_cts.tcl sram_clocks.tcl padding.tcl)
 BACKEND_GRT = $(addprefix $(FLOW_ROOT)/flow/,route.tcl routing_layers.tcl clock_leaves.tcl port_buffers.tcl global_routed.tcl reserved_check.tcl)
 BACKEND_ROUTE = $(FLOW_ROOT)/flow/reserved_check.tcl
-BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco.tcl eco_extract.tcl routing_layers.tcl padding.tcl)
+BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco_parasitics.tcl eco.tcl eco_extract.tcl routing_layers.tcl padding.tcl)
 BACKEND_ECO_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl eco_extract.tcl reserved_check.tcl)
 BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
 
@@ -52,10 +52,11 @@ $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_RO
 	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell
 
 # POST-ROUTE REPAIR
-# flow/eco.tcl repairs the routed and filled database against its own
-# extraction; flow/eco_route.tcl routes what the repair changed and writes
+# flow/eco_parasitics.tcl extracts the routed and filled database, flow/eco.tcl
+# repairs it against those parasitics, and flow/eco_route.tcl routes what the repair changed and writes
 # 5_route.odb and 5_route.sdc, which ORFS's finishing steps read.
 $(BACKEND_RESULTS)/5_4_eco_repaired.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_ECO)
+	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_4_eco_repaired.odb $(BACKEND_ECO_ROUTE)

@@ -5,7 +5,8 @@
 # stage extracts the routed database, repairs slew, setup and hold against
 # those parasitics at both corners, legalizes only the new and changed cells,
 # reroutes the nets that they touch, and extracts once more to report what
-# the repair left. It reads 5_3_fillcell.odb and writes 5_4_eco_repaired.odb, which
+# the repair left. It reads 5_3_fillcell.odb with the parasitics that
+# eco_parasitics.tcl extracted, and writes 5_4_eco_repaired.odb, which
 # eco_route.tcl routes.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -15,10 +16,7 @@ set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_
 set eco_hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 
 source [file join [file dirname [info script]] eco_extract.tcl]
-extract_and_read 5_4_eco_before
-eco_report "before repair"
-report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
-report_checks -path_delay min -group_path_count 3 -digits 1
+read_parasitics 5_4_eco_before
 
 # WHAT MAY MOVE
 # Every placed cell is locked, so that the legalization after the repair

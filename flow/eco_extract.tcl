@@ -2,6 +2,10 @@
 # Shared by eco.tcl and eco_route.tcl.
 
 # EXTRACTION
+# Extraction rewrites every wire of the database in its own order, and the
+# detailed router then reads the rewritten wires as full of shorts and
+# spacing errors (1,158,400 in a third of a first pass). So the database of
+# a session that extracts is never written for routing.
 # The kit's extraction rules know no via resistance, so each cut gets the
 # platform's own figure from setRC.tcl, in ohms. The rules hold one corner;
 # both timing corners read the same parasitics.
@@ -14,8 +18,12 @@ proc extract_and_read { name } {
   set spef $::env(OBJECTS_DIR)/$name.spef
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
+  read_parasitics $name
+}
+
+proc read_parasitics { name } {
   foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $spef
+    read_spef -corner $corner $::env(OBJECTS_DIR)/$name.spef
   }
 }
 

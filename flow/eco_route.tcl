@@ -9,11 +9,10 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_extract.tcl]
 
 # GUIDES
-# The detailed router keeps the wires of a net that has them, but it also
-# assigns tracks to every guide, and those track wires then short the kept
-# wires: a first trial with every guide in place read 1,157,926 violations
-# a third of the way into its first pass. Nets that keep their wires lose
-# their guides, so that only the rerouted nets are routed.
+# The detailed router keeps the wires of a net that has them and routes the
+# others, but it assigns tracks to every guide first. Nets that keep their
+# wires lose their guides, which cuts that step from every net to the few
+# that are rerouted.
 set cleared 0
 foreach net [$block getNets] {
   if { [$net getWire] != "NULL" && [llength [$net getGuides]] > 0 } {
@@ -38,9 +37,11 @@ if { $violations > 0 } {
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+
+# WHAT THE REPAIR LEFT
 extract_and_read 5_4_eco_after
 eco_report "after repair"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
