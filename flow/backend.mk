@@ -59,8 +59,18 @@ $(BACKEND_RESULTS)/5_4_eco_repaired.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(B
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
+# A pin that the router finds without an access point (DRT-1231) is listed,
+# and the step runs again with that pin's net rerouted whole.
+ECO_RETRY_PINS = $(BACKEND_HOME)/objects/5_5_eco_reroute.txt
 $(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_4_eco_repaired.odb $(BACKEND_ECO_ROUTE)
-	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route
+	rm -f $(ECO_RETRY_PINS)
+	for attempt in 1 2 3 4; do \
+		log=$(BACKEND_HOME)/logs/5_5_eco_route_$$attempt.log; \
+		$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && exit 0; \
+		grep -q "DRT-1231" $$log || exit 1; \
+		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(ECO_RETRY_PINS); \
+	done; \
+	exit 1
 
 $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FINISH)
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

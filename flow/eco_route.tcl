@@ -9,20 +9,33 @@ set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_extract.tcl]
 
 # GUIDES
-# The detailed router keeps the wires of a net that has them and routes the
-# others, but it assigns tracks to every guide first. Nets that keep their
-# wires lose their guides, which cuts that step from every net to the few
-# that are rerouted.
-set cleared 0
-foreach net [$block getNets] {
-  if { [$net getWire] != "NULL" && [llength [$net getGuides]] > 0 } {
-    foreach guide [$net getGuides] {
-      odb::dbGuide_destroy $guide
+# Every net keeps its guides. The router keeps the wires of a net that has
+# them and routes the rest, but a kept net that it must rip up near a new
+# cell needs its guides, or it stops on a pin without an access point
+# (DRT-1231): a trial with the guides of the kept nets cleared stopped so on
+# heap/level1_node[0].stored[90] in its first pass.
+
+# NETS TO ROUTE AGAIN
+# A pin can be left without an access point in the router's first pass
+# although neither its cell nor its net changed (DRT-1231). The make rule
+# then lists the pin and repeats this step, which reroutes the pin's net
+# whole.
+set retry_pins $::env(OBJECTS_DIR)/5_5_eco_reroute.txt
+if { [file exists $retry_pins] } {
+  set file [open $retry_pins]
+  foreach pin [split [string trim [read $file]] "\n"] {
+    set iterm [$block findITerm $pin]
+    if { $iterm == "NULL" || [$iterm getNet] == "NULL" } {
+      utl::error FLW 744 "No net on pin $pin."
     }
-    incr cleared
+    set net [$iterm getNet]
+    if { [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::info FLW 745 "[$net getName] on $pin rerouted whole."
   }
+  close $file
 }
-utl::info FLW 743 "Guides cleared on $cleared routed nets."
 
 # DETAILED ROUTING
 source [file join [file dirname [info script]] reserved_check.tcl]
