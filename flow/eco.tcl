@@ -48,10 +48,16 @@ foreach net [$block getNets] {
 }
 
 # REPAIR
+# ORFS sets the cell bans in each stage's own script, so this one sets them
+# too. Without them a trial repair buffered long wires with HB1xp67 cells
+# and read -299.8 ps once routed. Hold repair may use the HB cells, as after
+# the tree.
+set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] routing_layers.tcl]
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -verbose
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
 # LEGALIZATION
