@@ -2193,10 +2193,11 @@ module kayes_topn_tb;
     end
   endfunction
 
-  // ONE KEY FROM LOCATOR 2^14
-  // Rows that fail column A only advance the locator. The rows after them share one key and
-  // fill the lanes unevenly, so the fullest-first arbiter inserts them out of locator order
-  // and the heap orders them by locators that share bit 14.
+  // ONE KEY ACROSS LOCATOR 2^14
+  // A few rows of the first beat and the rows from locator 16,384 on share one key, and rows
+  // that fail column A fill the locators between. The heap then orders rows of one key whose
+  // locators first differ in bit 14. The later rows fill the lanes unevenly, so the
+  // fullest-first arbiter also inserts them out of locator order.
   function automatic void queue_filtered(int beats);
     for (int number = 0; number < beats; number++) begin
       beat_t beat;
@@ -2208,9 +2209,7 @@ module kayes_topn_tb;
     end
   endfunction
 
-  function automatic void queue_one_key(int beats, int pass_percent);
-    logic [63:0] key;
-    key = random64();
+  function automatic void queue_one_key(logic [63:0] key, int beats, int pass_percent);
     for (int number = 0; number < beats; number++) begin
       beat_t beat;
       beat = empty_beat();
@@ -2261,15 +2260,26 @@ module kayes_topn_tb;
         finish_query($sformatf("N = %0d with %0d survivors", n, survivors));
       end
 
-    // one key at locators from 16,384, in heaps of four and five rows
-    for (int pick = 0; pick < 4; pick++) begin
+    // one key below and from locator 16,384, with one to three rows below it
+    for (int pick = 0; pick < 6; pick++) begin
       int n;
-      n = 4 + pick % 2;
+      int below;
+      logic [63:0] key;
+      beat_t first;
+      n = pick == 5 ? 21 : 4 + pick;
+      below = 1 + (pick + 1) % 3;
+      key = random64();
       configure(n, 0, 32'h7FFF_FFFF, 0, 32'hFFFF_FFFF);
       start_query();
-      queue_filtered(4096);
-      queue_one_key(12, pick < 2 ? 90 : 50);
-      finish_query($sformatf("one key from locator 16,384, N = %0d", n));
+      first = empty_beat();
+      for (int lane = 0; lane < 4; lane++)
+        set_tuple(first, lane, tuple_word(key, lane < below ? 32'(random_below(32'h7FFF_FFFF)) : 32'h8000_0000 | 32'(random64()),
+                                          32'(random64())), 1);
+      first.gap = 0;
+      source_queue.push_back(first);
+      queue_filtered(4095);
+      queue_one_key(key, 12, pick % 2 == 0 ? 90 : 50);
+      finish_query($sformatf("one key across locator 16,384, N = %0d with %0d rows below it", n, below));
     end
   endtask
 
