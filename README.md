@@ -46,7 +46,7 @@ fakeram typical-only views and is an estimate.
 | drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles | met |
 | bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim passed | met |
 | coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258) | met |
-| mutants | 85% of 30, and 70% of 20 in control | 28 of 30, 17 of 20 | met |
+| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20 (bench of 3bb2f4f) | met |
 | cells, synthesized | about 50,000 | 56,621; 67,724 after the tree and repair | over |
 | SLVT share | at most 32% of cells | 1.6% of 67,651 cells, routed | met |
 | starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 54.9% routed | met |
@@ -71,10 +71,15 @@ What is known to be weak:
   has been made, so SIGNOFF OPEN is expected but not shown.
 - 445 short clock trunk wires below M6 (rule report).
 - 7,111 hold buffers after the tree, most on scan paths.
-- Five mutants survive within the bars: two heap compare bits that only
-  locators above 2^14 and 2^38 reach, and three in the level 1 select of
-  `heap_pipeline` (line 608). They want better tests; a one-key run from
-  locator 2^14 did not kill the first.
+- Four mutants survive within the bars, and no bench that fits the 40 s
+  budget can reach them. Each changes one locator bit of a heap entry: bit
+  38 in a stage 3 sibling compare (`heap_compare`), and bits 23, 24 and 33
+  in the level 1 select of `heap_pipeline` (line 608). Every locator in the
+  heap is 0 or a row's count from START, so these bits stay 0 and the
+  mutants match the RTL until a query has seen 2^23 present rows, which
+  takes at least 2,097,152 cycles. Trial runs of 2^21 and 2^22 filtered
+  beats caught the bit 23 and bit 24 mutants in 56 s and 130 s.
+  Bits 33 and 38 need billions of cycles.
 - The flow SDC times `scan_en` against the functional clock, so the clock
   gates' test enables miss setup there (-6 ps after the tree); sign-off
   holds `scan_en` by case analysis and does not time them.
