@@ -803,7 +803,15 @@ Clock gates are ``clock_gate`` instances of ``ICGx1_ASAP7_75t_R`` with
 ``scan_en`` on the test enable. They gate each FIFO entry, the heap flip-flop
 levels, the SRAM write registers, the register bank and the ingest register.
 The enable of a gate whose flip-flops have a reset includes ``!rst_n``, so
-the reset reaches them while the gate would otherwise be closed.
+the reset reaches them while the gate would otherwise be closed. Each gate
+is placed within 15 um of the root buffer of its gated tree before global
+routing, so that the x1 gate never drives a long wire; two gates of the
+heap had stood 30 and 52 um away, and that branch came 116 ps late.
+
+Timing is closed against extracted parasitics. After detailed routing the
+flow extracts the routed design, repairs slew, setup and hold with 5 ps of
+margin at the slow and fast corners, and reroutes only the nets that the
+repair touched.
 
 In the shift mode both clock ports run at 100 MHz in phase.
 

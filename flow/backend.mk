@@ -27,12 +27,12 @@ BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco_parasitics.tcl eco.tcl eco_extr
 BACKEND_ECO_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl eco_extract.tcl reserved_check.tcl)
 BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
 
-.PHONY: cts grt route eco finish gds backend-copy routed-picture
+.PHONY: cts grt route eco-trial finish gds backend-copy routed-picture
 
 cts: $(BACKEND_RESULTS)/4_cts.odb
 grt: $(BACKEND_RESULTS)/5_1_grt.odb
 route: $(BACKEND_RESULTS)/5_3_fillcell.odb
-eco: $(BACKEND_RESULTS)/5_route.odb
+eco-trial: $(BACKEND_RESULTS)/5_5_eco_route.odb
 finish: $(BACKEND_RESULTS)/6_final.odb
 gds: $(BACKEND_RESULTS)/6_final.gds
 
@@ -51,10 +51,15 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_GRT)
 $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_ROUTE)
 	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell
 
-# POST-ROUTE REPAIR
-# flow/eco_parasitics.tcl extracts the routed and filled database, flow/eco.tcl
-# repairs it against those parasitics, and flow/eco_route.tcl routes what the repair changed and writes
-# 5_route.odb and 5_route.sdc, which ORFS's finishing steps read.
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb
+	$(ORFS_BACKEND) do-5_route do-5_route.sdc
+
+# POST-ROUTE REPAIR TRIAL
+# Not part of the chain to GDS. flow/eco_parasitics.tcl extracts the routed
+# and filled database, flow/eco.tcl repairs it against those parasitics, and
+# flow/eco_route.tcl routes what the repair changed into 5_5_eco_route.odb.
+# Its incremental global routing detoured the rerouted nets (runs/09), so
+# the result read worse than its input.
 $(BACKEND_RESULTS)/5_4_eco_repaired.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_ECO)
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -62,7 +67,7 @@ $(BACKEND_RESULTS)/5_4_eco_repaired.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(B
 # A pin that the router finds without an access point (DRT-1231) is listed,
 # and the step runs again with that pin's net rerouted whole.
 ECO_RETRY_PINS = $(BACKEND_HOME)/objects/5_5_eco_reroute.txt
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_4_eco_repaired.odb $(BACKEND_ECO_ROUTE)
+$(BACKEND_RESULTS)/5_5_eco_route.odb: $(BACKEND_RESULTS)/5_4_eco_repaired.odb $(BACKEND_ECO_ROUTE)
 	rm -f $(ECO_RETRY_PINS)
 	for attempt in 1 2 3 4; do \
 		log=$(BACKEND_HOME)/logs/5_5_eco_route_$$attempt.log; \

@@ -1,7 +1,6 @@
 # POST-ROUTE REPAIR: ROUTING
-# Routes the nets that eco.tcl left without wires, fills the rows, extracts
-# and reports what the repair left, and writes 5_route.odb and its SDC for
-# the finishing steps.
+# Routes the nets that eco.tcl left without wires, fills the rows, writes
+# 5_5_eco_route.odb, and extracts and reports what the repair left.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_4_eco_repaired.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
@@ -50,8 +49,7 @@ if { $violations > 0 } {
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-file copy -force $::env(RESULTS_DIR)/5_1_grt.sdc $::env(RESULTS_DIR)/5_route.sdc
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
 
 # WHAT THE REPAIR LEFT
 extract_and_read 5_4_eco_after
