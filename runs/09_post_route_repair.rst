@@ -166,3 +166,72 @@ stayed where the tree step put it, 65.8 um away, and drove 16.4 fF with a
 than 15 um from their load, up to 67 um. They should move with the leaf
 driver that they feed; that change restarts the flow at global routing and
 is not made yet.
+
+Sign-off of the clean build
+---------------------------
+
+The routed database of the clean build went through ORFS's finishing steps
+and GDS, then the whole ``signoff run`` (``make signoff`` at 29b7631, the
+post-route repair taken out). Its verdict was SIGNOFF FAIL on the record
+alone, since hold had moved from the recorded -39.0 ps; slack, clocks and
+electrical were open and every other check passed. A ``signoff run
+--record`` on the same layout then wrote ``runs/signoff.csv`` and ended
+SIGNOFF OPEN, with those three open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - run 8 (d0728ce, 740ad6e flow)
+     - clean build (29b7631)
+   * - setup WNS at SS
+     - -84.6 ps, 164 endpoints, TNS -4.76 ns
+     - -68.1 ps, 136 endpoints, TNS -3.33 ns
+   * - setup WNS at TT, FF
+     - met
+     - +82.7 ps, +125.3 ps
+   * - hold WNS at SS, TT, FF
+     - -39.0, -14.5, -10.6 ps
+     - -16.6, -5.2, -5.8 ps
+   * - slew misses at SS, TT, FF
+     - 136, 74, 89
+     - 128, 50, 56
+   * - port skew (limit 46.9 ps)
+     - 48.2 ps at 1 register
+     - 64.5 ps at 2 registers
+   * - power, static drop
+     - 67.8 mW, 0.98%
+     - 67.8 mW, 0.98%
+   * - wire, vias
+     - 646 mm, 826,931
+     - 643 mm, 822,225
+
+Moving the two clock gates took 16.5 ps off the worst setup and 22.4 ps off
+the worst hold. The port skew grew: the register at its worst,
+``heap/u_level4/node[2].stored[39]``, is clocked at 491.7 ps against a mean
+of 427.2 ps, behind a balancing buffer (``clock_balance_444``) left 42 um
+from its leaf driver.
+
+The own checks on the routed database: scan shift passed (16 chains of 573
+or 574, 9,170 flip-flops), the four-state runs passed on the RTL and the
+final netlist, the own targets passed (starting utilization 51.5%, SLVT
+1.6% of 67,771 cells), and the rule report failed with 484 of 9,954 trunk
+segments off M6 and M7, no shape on a reserved M7 track and no cell
+missing its padding.
+
+The RTL is frozen at d0728ce with this run: ``rtl/``, ``design.json`` and
+``constraints/`` have not changed since, and the misses above are all in
+the flow.
+
+How the clean build was made
+----------------------------
+
+A clean clone at 115ca5c started ``make signoff``. It was stopped between
+stages and restarted after four later flow commits: after placement
+(1a77a3c), after the tree (be142c6, ``make grt`` only, while the repair was
+tried on the database of run 8), after global routing (140e350, detailed
+routing and the repair) and after the repair (29b7631, with the repair's
+outputs deleted). Every database was built in that clone by make from the
+commit named, and none was copied in. The last invocation ran from the
+routed database to the end in 38.6 minutes. A single uninterrupted run of
+one commit has not been made.

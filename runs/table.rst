@@ -174,3 +174,33 @@ the repair of that stage.
      - not routed
      - 67,724 cells
      - 08_first_full_pass.rst
+   * - global route 2
+     - d0728ce, 29b7631 flow: clock gates moved beside their trees
+     - global route with repair
+     - -1.81
+     - -0.003
+     - +8.68
+     - 0
+     - not routed
+     - 327 hold buffers
+     - 09_post_route_repair.rst
+   * - routed 2
+     - as global route 2, clean build
+     - GDS, whole sign-off
+     - -68.1 (sign-off, SS)
+     - -3.33
+     - -16.6 (sign-off, SS)
+     - 0
+     - 0 (detailed route); sign-off drc passed
+     - 67,844 placed
+     - 09_post_route_repair.rst
+   * - post-route repair trial
+     - as routed 2, ``make eco-trial``
+     - incremental route of 1,052 nets
+     - -557.9 (flow extraction, slow)
+     - -34.6
+     - -119.4
+     - 0
+     - 0 (detailed route)
+     - 106 cells added
+     - 09_post_route_repair.rst

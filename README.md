@@ -15,61 +15,80 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 ## Status
 
 Not signed off. The design is built at full size with all eight macros and
-taken to a routed database and GDS (`make gds`). The whole `signoff` run
-has been made on that layout once; its verdicts are below and in
-runs/08_first_full_pass.rst. The RTL is not frozen: the setup misses after
-routing may still call for an RTL change.
+taken to a routed database and GDS. The whole `signoff` run on that layout
+ends with slack, electrical and clocks open and every other check passed
+(runs/09_post_route_repair.rst).
 
-Figures come from commit 740ad6e (RTL of d0728ce, flow of 06d92d2 and
-740ad6e) unless the row says otherwise. Bench, coverage and mutant figures
-are from `signoff run --only` runs on that RTL; placement, clock tree and
-global route figures from the flow's own reports (placement parasitics or
-global-route parasitics, both corners); routed figures from the whole
-`signoff run` on the routed database. SRAM-based timing rests on the
-fakeram typical-only views and is an estimate.
+**RTL freeze.** The RTL is frozen at d0728ce: `rtl/`, `design.json` and
+`constraints/` are unchanged since then. From here on an RTL change needs a
+reason from a report, a review or a failing test.
+
+Figures come from a clean clone of this repository built with
+`make signoff BACKEND_CORES=10` at commit 29b7631 (flow) on the RTL of
+d0728ce, unless the row says otherwise. Bench, coverage and mutant figures
+are from that run's `signoff` checks on the RTL; placement, clock tree and
+global route figures from the flow's own reports; routed figures from the
+whole `signoff` run. SRAM-based timing rests on the fakeram typical-only
+views and is an estimate.
 
 | target | goal | measured | state |
 |---|---|---|---|
 | `core_clk` setup at SS, placed | WNS no worse than -47 ps | -2.71 ps (TNS -0.03 ns), runs/heap_timing.rst | met |
-| setup and hold after the clock tree | 0 ps | setup -5.96 ps (TNS -0.05 ns) at SS, hold +6.25 ps at FF, 7,111 hold buffers, runs/08_first_full_pass.rst | open |
-| setup and hold at global route | 0 ps | setup -2.52 ps (TNS -0.003 ns), hold +8.16 ps, no overflow, runs/08_first_full_pass.rst | open |
-| setup and hold, routed and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup -84.6 ps at SS (164 endpoints, TNS -4.76 ns); hold -39.0 ps at SS, -10.6 ps at FF | open |
-| slew (`signoff` electrical) | at most 320 ps | 136 pins over at SS, 390.6 ps worst | open |
-| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 48.2 ps at one of 796 port registers; slew met | open |
-| detailed routing | no violation | 0 after 8 passes, 646 mm of wire | met |
-| placement, macros, grid, routing, drc, lvs, parasitics, corners (`signoff`) | pass | passed in substance in the whole run; failed only on stale pending rows, now removed | met, run again to confirm |
-| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | as above | met, run again to confirm |
-| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% VDD, 0.83% VSS (ideal supplies over the M9 pins) | met |
-| power (`signoff` power) | recorded | 67.8 mW on the bench workload | |
+| setup and hold after the clock tree | 0 ps | setup -5.96 ps (TNS -0.05 ns) at SS, hold +6.25 ps at FF, 7,111 hold buffers, runs/08_first_full_pass.rst (the clean build's tree database is identical) | open |
+| setup and hold at global route | 0 ps | setup -1.81 ps (TNS -0.003 ns), hold +8.68 ps, no overflow, 327 hold buffers | open |
+| setup and hold, routed and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup -68.1 ps at SS (136 endpoints, TNS -3.33 ns), +82.7 ps at TT, +125.3 ps at FF; hold -16.6 ps at SS, -5.2 ps at TT, -5.8 ps at FF | open |
+| slew (`signoff` electrical) | at most 320 ps | 128 pins over at SS (387 ps worst), 50 at TT, 56 at FF | open |
+| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 64.5 ps at 2 of 796 port registers; clock slew 42.8 ps | open |
+| detailed routing | no violation | 0 after 8 passes, 45.6 minutes at 10 threads, 643 mm of wire, 822,225 vias | met |
+| placement, macros, grid, routing, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers) | met |
+| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | passed | met |
+| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.9 mV) | met |
+| power (`signoff` power) | recorded | 67.8 mW on the bench workload (52.4 mW in the macros) | |
 | ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s | met |
 | boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles | 5 cycles | met |
 | drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles | met |
-| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim passed | met |
+| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim 22 of 22 items | met |
 | coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258) | met |
-| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20 (bench of 3bb2f4f) | met |
-| cells, synthesized | about 50,000 | 56,621; 67,724 after the tree and repair | over |
-| SLVT share | at most 32% of cells | 1.6% of 67,651 cells, routed | met |
+| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20 | met |
+| cells, synthesized | about 50,000 | 56,621; 67,844 placed after the tree and repair | over |
+| SLVT share | at most 32% of cells | 1.6% (1,094 of 67,771 cells), routed | met |
 | starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 54.9% routed | met |
 | scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted | met |
 | four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist | met |
-| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 445, 0, 0 | open |
-| `signoff run` whole | SIGNOFF PASS | SIGNOFF FAIL: open slack, clocks, electrical; the rest failed only on stale pending rows | open |
+| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 484, 0, 0 | open |
+| `signoff run` whole | SIGNOFF PASS | SIGNOFF FAIL in `make signoff`: record (hold moved from the recorded -39.0 ps), open slack, clocks, electrical; then `signoff run --record` on the same layout: SIGNOFF OPEN (slack, clocks, electrical open; 24 passed) | open |
 
 Open items are listed with their figures in `signoff/pending`. No bench
 item is pending, so there is no `tb/pending`.
 
+How `make signoff` was run: a clean clone at 115ca5c started it. It was
+stopped between stages and restarted after each of four later flow commits
+(after placement, after the tree, after global routing, and after the
+post-route repair, whose outputs were then deleted), so every stage of the
+layout above was built in that clone by make from the commit named, and
+none was copied in. The last invocation, at 29b7631, ran from the routed
+database through finishing, GDS, the whole `signoff` run and the own checks
+in 38.6 minutes. A single uninterrupted run of one commit has not been made.
+
 What is known to be weak:
 
-- Timing after routing misses: setup by 85 ps at SS, hold by up to 39 ps
-  on scan inputs, slew at 136 pins. No repair or ECO after detailed routing
-  has been run yet; the global-route repair ended at -2.5 ps, so the loss
-  is from global-route parasitics to extraction.
+- Setup misses by 68 ps at SS, hold by up to 17 ps, and the port skew by
+  17.6 ps. The worst setup paths launch from leaves clocked about 130 ps late:
+  39 of the 568 leaf-balancing BUFx2 stayed up to 67 um from the leaf
+  drivers that `flow/clock_leaves.tcl` moves before global routing, and
+  drive that wire. They should move with their drivers; that restarts the
+  flow at global routing.
+- The post-route repair (`make eco-trial`) works against the flow's own
+  extraction, which reads the same worst slacks as `signoff` to within 0.05 ps, and its estimate
+  closed setup, hold and slew. Routed, it read -557.9 ps: its incremental
+  global routing sent the rerouted nets round long detours. It is out of
+  the chain to GDS until its rerouted nets keep sensible guides.
+- Slew misses at 128 data pins at SS; the clock pins meet their limit
+  (42.8 ps at TT against 60 ps).
 - The macros are clocked about 120 to 145 ps ahead of the registers, not the
   80 ps asked, because the leaf balancing after the chains raises the
-  registers' mean. The level 5 address inputs pay for it.
-- The whole run was made with the old pending list; no run with the new one
-  has been made, so SIGNOFF OPEN is expected but not shown.
-- 445 short clock trunk wires below M6 (rule report).
+  registers' mean.
+- 484 short clock trunk wires below M6 (rule report).
 - 7,111 hold buffers after the tree, most on scan paths.
 - Four mutants survive within the bars, and no bench that fits the 40 s
   budget can reach them. Each changes one locator bit of a heap entry: bit
@@ -78,13 +97,11 @@ What is known to be weak:
   heap is 0 or a row's count from START, so these bits stay 0 and the
   mutants match the RTL until a query has seen 2^23 present rows, which
   takes at least 2,097,152 cycles. Trial runs of 2^21 and 2^22 filtered
-  beats caught the bit 23 and bit 24 mutants in 56 s and 130 s.
+  beats caught the bit 23 and bit 24 mutants after 67 s and 130 s.
   Bits 33 and 38 need billions of cycles.
 - The flow SDC times `scan_en` against the functional clock, so the clock
   gates' test enables miss setup there (-6 ps after the tree); sign-off
   holds `scan_en` by case analysis and does not time them.
-- `make signoff` has not been run end to end from a clean checkout; the
-  layout here was built stage by stage with the same scripts.
 - ROWS above 2^32 and the wrap of INSERTS are not simulated.
 - The synthesized netlist is about 13% over the planned 50,000 cells.
 
@@ -118,6 +135,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the ASAP7 platform, Yosys with
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make finish`, `make gds` | clock trees, global and detailed routing, fill and final reports, GDS, each stage saving its database |
+| `make eco-trial` | the post-route repair on the routed database, outside the chain to GDS |
 | `make signoff` | rebuilds what is missing up to GDS, then the whole `signoff run` and the own checks |
 | `make routed-picture` | `doc/layout_routed.png` from the routed database |
 | `make own-checks` | the project's own checks on the final database: rule report, scan shift, four-state runs and the targets that `signoff` does not measure |
