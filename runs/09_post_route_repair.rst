@@ -165,7 +165,11 @@ stayed where the tree step put it, 65.8 um away, and drove 16.4 fF with a
 108 ps slew. On the clean build 39 of the 568 balancing buffers stand more
 than 15 um from their load, up to 67 um. They should move with the leaf
 driver that they feed; that change restarts the flow at global routing and
-is not made yet.
+is not in the flow yet. A trial on the clean build's tree database moved 41
+balancing buffers with their drivers, and global routing with its repair
+then read -1.40 ps of setup and +9.04 ps of hold against -1.81 and +8.68 ps.
+Global-route parasitics did not show the late leaves in the first place, so
+only a routed and extracted run can judge it; none was made.
 
 Sign-off of the clean build
 ---------------------------
