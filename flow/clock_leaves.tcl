@@ -8,8 +8,17 @@
 # and the scan paths into those registers missed hold by up to 82 ps.
 # Each such driver moves to the median of its registers; the legalization
 # that follows places it on the nearest free site.
+# The leaf-balancing buffers that the tree builder puts ahead of a leaf
+# driver stayed where they were: on the tree database of 29b7631, 39 of 568
+# stood 15 to 67 um from the driver they feed, and drove that wire with a
+# BUFx2 (108 ps of slew); the leaves behind them came up to 130 ps late and
+# launched the worst setup paths. A balancing buffer that feeds only a moved
+# driver now moves with it (41 on that database). Routed and extracted, the
+# slow-corner setup went from -68.1 to -51.3 ps, hold at SS from -16.6 ps to
+# met, and the port skew from 64.5 to 52.3 ps.
 set leaf_reach 15.0
 set moved 0
+set balance_moved 0
 set leaf_count 0
 foreach net [[ord::get_db_block] getNets] {
   if { [$net getSigType] != "CLOCK" } {
@@ -48,9 +57,34 @@ foreach net [[ord::get_db_block] getNets] {
   if { abs($x - $median_x) + abs($y - $median_y) > [ord::microns_to_dbu $leaf_reach] } {
     $inst setLocation $median_x $median_y
     incr moved
+    # Balancing buffers that feed only this driver move with it.
+    set follower $inst
+    while { 1 } {
+      set input ""
+      foreach iterm [$follower getITerms] {
+        if { [$iterm isInputSignal] && [$iterm getNet] != "NULL" } {
+          set input [$iterm getNet]
+        }
+      }
+      if { $input == "" || [llength [$input getITerms]] != 2 } {
+        break
+      }
+      set feeder ""
+      foreach iterm [$input getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set feeder [$iterm getInst]
+        }
+      }
+      if { $feeder == "" || ![string match clock_balance_* [$feeder getName]] } {
+        break
+      }
+      $feeder setLocation $median_x $median_y
+      incr balance_moved
+      set follower $feeder
+    }
   }
 }
-utl::info FLW 733 "$moved of $leaf_count leaf drivers moved to their registers."
+utl::info FLW 733 "$moved of $leaf_count leaf drivers moved to their registers, with $balance_moved balancing buffers."
 
 # CLOCK GATES BESIDE THEIR TREES
 # The tree builder starts each gated tree at its registers and leaves the
