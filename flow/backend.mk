@@ -27,12 +27,12 @@ BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco_parasitics.tcl eco.tcl eco_extr
 BACKEND_ECO_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl eco_extract.tcl reserved_check.tcl)
 BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
 
-.PHONY: cts grt route eco-trial finish gds backend-copy routed-picture
+.PHONY: cts grt route eco finish gds backend-copy routed-picture
 
 cts: $(BACKEND_RESULTS)/4_cts.odb
 grt: $(BACKEND_RESULTS)/5_1_grt.odb
 route: $(BACKEND_RESULTS)/5_3_fillcell.odb
-eco-trial: $(BACKEND_RESULTS)/5_5_eco_route.odb
+eco: $(BACKEND_RESULTS)/5_route.odb
 finish: $(BACKEND_RESULTS)/6_final.odb
 gds: $(BACKEND_RESULTS)/6_final.gds
 
@@ -51,15 +51,11 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_GRT)
 $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_ROUTE)
 	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell
 
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb
-	$(ORFS_BACKEND) do-5_route do-5_route.sdc
-
-# POST-ROUTE REPAIR TRIAL
-# Not part of the chain to GDS. flow/eco_parasitics.tcl extracts the routed
-# and filled database, flow/eco.tcl repairs it against those parasitics, and
-# flow/eco_route.tcl routes what the repair changed into 5_5_eco_route.odb.
-# Its incremental global routing detoured the rerouted nets (runs/09), so
-# the result read worse than its input.
+# POST-ROUTE REPAIR
+# flow/eco_parasitics.tcl extracts the routed and filled database, flow/eco.tcl
+# repairs it against those parasitics, and flow/eco_route.tcl routes what the
+# repair changed into 5_5_eco_route.odb. That database, with the SDC of
+# global routing, is the routed result that ORFS's finishing steps read.
 $(BACKEND_RESULTS)/5_4_eco_repaired.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_ECO)
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -76,6 +72,10 @@ $(BACKEND_RESULTS)/5_5_eco_route.odb: $(BACKEND_RESULTS)/5_4_eco_repaired.odb $(
 		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(ECO_RETRY_PINS); \
 	done; \
 	exit 1
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_5_eco_route.odb
+	cp $(BACKEND_RESULTS)/5_5_eco_route.odb $(BACKEND_RESULTS)/5_route.odb
+	cp $(BACKEND_RESULTS)/5_1_grt.sdc $(BACKEND_RESULTS)/5_route.sdc
 
 $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FINISH)
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report

@@ -16,6 +16,12 @@ set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_
 set eco_hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 
 source [file join [file dirname [info script]] eco_extract.tcl]
+# New and changed nets have no extracted parasitics. Without an estimate the
+# repair timed them with no wire (EST-0027): on the clean build of 29b7631
+# its estimate closed setup at +5.0 ps and the routed result read -48.8 ps.
+# The placement estimate comes first, so that the extracted parasitics
+# replace it on every kept net and the repair estimates only what it changes.
+estimate_parasitics -placement
 read_parasitics 5_4_eco_before
 
 # WHAT MAY MOVE
@@ -54,6 +60,21 @@ foreach net [$block getNets] {
 # the tree.
 set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] routing_layers.tcl]
+
+# LAYER ADJUSTMENTS FOR THE INCREMENTAL ROUTE
+# The incremental global route counts every kept net's guides as used
+# capacity. With the adjustments of global routing, where those guides left
+# no overflow and little room, it detoured the rerouted nets: on the clean
+# build of 29b7631 their guides came to 2.7 times their half-perimeter (68.6
+# against 25.4 mm over 1,052 nets; heap/u_level4/net10824 506 um for 58 um),
+# and the routed result read -557.9 ps. Without adjustments the same repair
+# left 954 nets to reroute with guides of 2.06 times their half-perimeter,
+# near the 1.97 of the whole design at global routing, and routed and
+# extracted it read -48.8 ps of setup at SS against -68.1 ps before it, hold
+# +5.0 ps against -17.1 ps, and 40 slew misses against 137 (the flow's own
+# extraction with the sign-off SDC of the func mode). The detailed router
+# keeps the tracks that the adjustments stand for.
+set_global_routing_layer_adjustment M2-M7 0
 global_route -start_incremental
 repair_design -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -verbose

@@ -134,8 +134,7 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the ASAP7 platform, Yosys with
 | `make ci` | the test command: lock, design, bench and mutants; the flow through placement with its checks; the early constraint run on the placed database |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
-| `make cts`, `make grt`, `make route`, `make finish`, `make gds` | clock trees, global and detailed routing, fill and final reports, GDS, each stage saving its database |
-| `make eco-trial` | the post-route repair on the routed database, outside the chain to GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock trees, global and detailed routing, the post-route repair and its routing, fill and final reports, GDS, each stage saving its database |
 | `make signoff` | rebuilds what is missing up to GDS, then the whole `signoff run` and the own checks |
 | `make routed-picture` | `doc/layout_routed.png` from the routed database |
 | `make own-checks` | the project's own checks on the final database: rule report, scan shift, four-state runs and the targets that `signoff` does not measure |
