@@ -806,7 +806,10 @@ The enable of a gate whose flip-flops have a reset includes ``!rst_n``, so
 the reset reaches them while the gate would otherwise be closed. Each gate
 is placed within 15 um of the root buffer of its gated tree before global
 routing, so that the x1 gate never drives a long wire; two gates of the
-heap had stood 30 and 52 um away, and that branch came 116 ps late.
+heap had stood 30 and 52 um away, and that branch came 116 ps late. In the
+same way each leaf buffer stands within 15 um of the median of its
+registers, and the balancing buffers that feed only that leaf buffer stand
+with it, so that no BUFx2 of the balancing drives a long wire into a leaf.
 
 Timing is closed against extracted parasitics. After detailed routing the
 flow extracts the routed design, repairs slew, setup and hold with 5 ps of

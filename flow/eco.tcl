@@ -16,12 +16,14 @@ set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_
 set eco_hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 
 source [file join [file dirname [info script]] eco_extract.tcl]
-# New and changed nets have no extracted parasitics. Without an estimate the
-# repair timed them with no wire (EST-0027): on the clean build of 29b7631
-# its estimate closed setup at +5.0 ps and the routed result read -48.8 ps.
-# The placement estimate comes first, so that the extracted parasitics
-# replace it on every kept net and the repair estimates only what it changes.
-estimate_parasitics -placement
+# New and changed nets have no extracted parasitics, and the repair times
+# them with no wire (EST-0027): on the clean build of 29b7631 it estimated
+# +5.0 ps of setup and routed read -48.8 ps. A trial that set the placement
+# estimate ahead of the extracted parasitics repaired with 76 setup buffers
+# instead of 2, the incremental route sent some of their nets round on M2
+# and M3 (heap/u_level4/_3298_: guides from y = 51 to 117 um for pins
+# between 51 and 55 um), and routed it read -267.1 ps. The estimate is left
+# out until the rerouted nets keep direct guides.
 read_parasitics 5_4_eco_before
 
 # WHAT MAY MOVE
