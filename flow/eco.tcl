@@ -64,18 +64,21 @@ set_dont_use $::env(DONT_USE_CELLS)
 source [file join [file dirname [info script]] routing_layers.tcl]
 
 # LAYER ADJUSTMENTS FOR THE INCREMENTAL ROUTE
-# The incremental global route counts every kept net's guides as used
-# capacity. With the adjustments of global routing, where those guides left
-# no overflow and little room, it detoured the rerouted nets: on the clean
-# build of 29b7631 their guides came to 2.7 times their half-perimeter (68.6
-# against 25.4 mm over 1,052 nets; heap/u_level4/net10824 506 um for 58 um),
-# and the routed result read -557.9 ps. Without adjustments the same repair
-# left 954 nets to reroute with guides of 2.06 times their half-perimeter,
-# near the 1.97 of the whole design at global routing, and routed and
-# extracted it read -48.8 ps of setup at SS against -68.1 ps before it, hold
-# +5.0 ps against -17.1 ps, and 40 slew misses against 137 (the flow's own
-# extraction with the sign-off SDC of the func mode). The detailed router
-# keeps the tracks that the adjustments stand for.
+# The incremental global route routes the nets of new cells and new
+# connections; a net whose cell was only resized or moved keeps its guides
+# from global routing. It starts from a routed database, and with the
+# adjustments of global routing it detoured the nets that it routed: on the
+# clean build of 29b7631 the rerouted nets' guides came to 2.7 times their
+# half-perimeter (68.6 against 25.4 mm over 1,052 nets; heap/u_level4/
+# net10824 506 um for 58 um), and the routed result read -557.9 ps. Without
+# adjustments the same repair left 954 nets to reroute with guides of 2.06
+# times their half-perimeter, near the 1.97 of the whole design at global
+# routing, and routed and extracted it read -48.8 ps of setup at SS against
+# -68.1 ps before it, hold +5.0 ps against -17.1 ps, and 40 slew misses
+# against 137 (the flow's own extraction with the sign-off SDC of the func
+# mode). Clearing every kept net's guides changed none of the routes that
+# it made, so the kept guides are not what fills its capacity. Where the
+# upper layers are full it still routes on M2 and M3 (runs/10).
 set_global_routing_layer_adjustment M2-M7 0
 global_route -start_incremental
 repair_design -verbose

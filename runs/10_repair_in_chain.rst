@@ -87,13 +87,10 @@ its pins:
 
 ``heap/u_level4/net10824`` (58 um of half-perimeter) had 169 um of guides at
 global routing and 506 um after the first repair session. The incremental
-route starts from a database whose nets are all routed and guided; with the
+route starts from a database whose nets are all routed; with the
 adjustments of global routing, which had left no overflow and little room,
-it sent the rerouted nets round. That it counts the kept nets' guides as
-used capacity is inferred from the effect of the adjustments and was not
-isolated: a probe that cleared guides and reconnected pins outside a repair
-left the nets without new guides, so it showed nothing either way (the
-comment in ``flow/eco.tcl`` states the inference as the cause).
+it sent the rerouted nets round. A probe later in this run (below) showed
+that the kept nets' guides are not what fills its capacity.
 ``flow/eco.tcl`` now clears the adjustments before the incremental route. The repair itself was unchanged (106 cells added, 259
 resized) and rerouted 954 nets instead of 1,052.
 
@@ -194,3 +191,21 @@ gcells, so that the detailed router could take the direct way. Its first
 pass ended with 19,674 violations, and the passes after it with 1,245, 549,
 347, 282, 260, 215, 197 and 189. It was stopped there, before the chain's
 own detailed route needed the memory, and is not in the flow.
+
+What the incremental route sees
+-------------------------------
+
+A probe repeated the repair on the moved-buffer database with the guides
+of every net cleared before ``global_route -start_incremental``. Of the 824
+nets left without wires, 674 then had no guides at all: the incremental
+route routes only the nets of new cells and new connections (150 here),
+and a net whose cell was only resized or moved keeps the guides of global
+routing. The 150 that it routed came out the same with and without the
+kept guides; ``heap/net12898`` (``heap/place12899``, pins 73 um apart)
+had 63 guide boxes on M2, 29 on M3 and 3 on M4 both times. So the kept
+guides are not what fills its capacity; the routed wires, or the
+adjustments, are, and where the upper layers are full it routes on M2 and
+M3. The comment that ``flow/eco.tcl`` carried at 640d30f named the kept
+guides as the cause; it is corrected in a later commit that changes no
+command.
+
