@@ -209,3 +209,75 @@ M3. The comment that ``flow/eco.tcl`` carried at 640d30f named the kept
 guides as the cause; it is corrected in a later commit that changes no
 command.
 
+
+One uninterrupted build
+-----------------------
+
+A clean clone at 640d30f ran ``make signoff BACKEND_CORES=10`` once, from an
+empty build folder, with no stop: synthesis to GDS, the whole ``signoff
+run`` and the own checks, 05:27 to 08:10 (the flow and ``signoff`` took 156
+minutes). The tree database came out byte for byte as that of 29b7631, and
+global routing and detailed routing reproduced the balancing trial (-1.40
+ps of setup and +9.04 ps of hold after the repair at global routing, 328
+hold buffers; the same violation count after every router pass, 39.6
+minutes, no violation). The post-route repair read -51.35 ps before it,
+as in trial c, and its route passed in one attempt in 14.5 minutes.
+
+The ``signoff run`` ended SIGNOFF FAIL: the record failed on hold alone
+(+2.4 ps against the recorded -16.6 ps), and slack, clocks and electrical
+were open; 24 checks passed (drc, lvs, routing, grid, macros, placement,
+parasitics, corners, gatesim, equiv, rtl, structure, crossings, sdc,
+constrained, exceptions, power, ir, coverage, mutants, bench, design, size,
+goals). ``signoff run --record --only slack`` on the same layout then
+renewed the two slack figures in ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off figure
+     - clean build of 29b7631 (run 9)
+     - uninterrupted build of 640d30f
+   * - setup WNS at SS
+     - -68.1 ps, 136 endpoints, TNS -3.33 ns
+     - -74.4 ps, 102 endpoints, TNS -2.44 ns
+   * - setup WNS at TT, FF
+     - +82.7, +125.3 ps
+     - +88.4, +139.6 ps
+   * - hold WNS at SS, TT, FF
+     - -16.6, -5.2, -5.8 ps
+     - +11.2, +9.2, +2.4 ps
+   * - slew misses at SS, TT, FF
+     - 128, 50, 56
+     - 87, 41, 68
+   * - port skew (limit 46.9 ps)
+     - 64.5 ps at 2 registers
+     - 52.8 ps at 1 register
+   * - clock slew at TT (limit 60 ps)
+     - 42.8 ps
+     - 42.4 ps
+   * - power, static drop
+     - 67.8 mW, 0.98%
+     - 67.8 mW, 0.98%
+   * - wire, vias, placed cells
+     - 643 mm, 822,225, 67,844
+     - 643 mm, 828,018, 67,911
+   * - coverage, mutants
+     - 98.3% and 98.4%; 29 of 30, 17 of 20
+     - the same (RTL unchanged)
+
+The worst setup path is that of trial c: ``heap/word2_select[1][13]`` into
+``heap/decided2_entry_order[2]`` through the rerouted wire of
+``heap/place12899``. The port register over its limit is
+``heap/u_level4/node[3].stored[45]``, clocked 52.8 ps before the mean.
+
+The own checks on the routed database: scan shift passed (16 chains of 573
+or 574, 9,170 flip-flops), the four-state runs passed on the RTL and the
+final netlist, the own targets passed in both modes (starting utilization
+51.5%, routed 54.9%, SLVT 1.9% of 67,838 cells), and the rule report failed
+with 413 of 9,574 trunk segments off M6 and M7, no shape on a reserved M7
+track and no cell missing its padding. ``make signoff`` therefore exited
+non-zero.
+
+Open after this run: setup at SS (-74.4 ps), 87 slew pins at SS, the port
+skew at one register, the trunk jogs, and a route for the repair's new and
+changed nets that keeps to the upper layers.

@@ -204,3 +204,63 @@ the repair of that stage.
      - 0 (detailed route)
      - 106 cells added
      - 09_post_route_repair.rst
+   * - routed 3 (trial)
+     - d0728ce, 05c6ba1 flow: balancing buffers move with their leaf drivers
+     - GDS, sign-off slack, clocks, electrical
+     - -51.3 (sign-off, SS)
+     - -3.11
+     - -4.3 (sign-off, FF)
+     - 0
+     - 0 (detailed route)
+     - 41 balancing buffers moved
+     - 10_repair_in_chain.rst
+   * - repair trial a
+     - as routed 2, no layer adjustments in the repair's route
+     - incremental route of 954 nets
+     - -48.8 (flow extraction, func SDC)
+     - -1.67
+     - +5.0
+     - 0
+     - 0 (detailed route)
+     - 106 cells added
+     - 10_repair_in_chain.rst
+   * - repair trial b
+     - as trial a, placement estimate for changed nets
+     - incremental route of 1,273 nets
+     - -267.1 (flow extraction, func SDC)
+     - -11.1
+     - -1.5
+     - 0
+     - 0 (detailed route)
+     - 178 cells added
+     - 10_repair_in_chain.rst
+   * - repair trial c
+     - as routed 3, repair of trial a
+     - incremental route of 824 nets
+     - -74.4 (flow extraction, func SDC)
+     - -2.51
+     - +4.9
+     - 0
+     - 0 (detailed route)
+     - 39 cells added
+     - 10_repair_in_chain.rst
+   * - repair trial d
+     - as trial c, box guides for the rerouted nets
+     - detailed route stopped after ten passes
+     - not extracted
+     -
+     -
+     - 0
+     - 189 violations
+     - 39 cells added
+     - 10_repair_in_chain.rst
+   * - routed 4
+     - d0728ce, 640d30f flow, one uninterrupted ``make signoff``
+     - GDS, whole sign-off, own checks
+     - -74.4 (sign-off, SS)
+     - -2.44
+     - +2.4 (sign-off, FF)
+     - 0
+     - 0 (detailed route and repair route); sign-off drc passed
+     - 67,911 placed
+     - 10_repair_in_chain.rst

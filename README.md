@@ -15,31 +15,33 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 ## Status
 
 Not signed off. The design is built at full size with all eight macros and
-taken to a routed database and GDS. The whole `signoff` run on that layout
-ends with slack, electrical and clocks open and every other check passed
-(runs/09_post_route_repair.rst).
+taken to a routed database and GDS by one uninterrupted `make signoff` from a
+clean clone. The whole `signoff` run on that layout ends with slack,
+electrical and clocks open and every other check passed; hold is met at
+every corner (runs/10_repair_in_chain.rst).
 
 **RTL freeze.** The RTL is frozen at d0728ce: `rtl/`, `design.json` and
 `constraints/` are unchanged since then. From here on an RTL change needs a
 reason from a report, a review or a failing test.
 
-Figures come from a clean clone of this repository built with
-`make signoff BACKEND_CORES=10` at commit 29b7631 (flow) on the RTL of
-d0728ce, unless the row says otherwise. Bench, coverage and mutant figures
-are from that run's `signoff` checks on the RTL; placement, clock tree and
-global route figures from the flow's own reports; routed figures from the
-whole `signoff` run. SRAM-based timing rests on the fakeram typical-only
-views and is an estimate.
+Figures come from a clean clone of this repository built with one
+uninterrupted `make signoff BACKEND_CORES=10` at commit 640d30f (flow) on the
+RTL of d0728ce, unless the row says otherwise; later commits change only
+documents, the run record file and a comment in `flow/eco.tcl`. Bench,
+coverage and mutant figures are from that run's `signoff` checks on the RTL;
+placement, clock tree and global route figures from the flow's own reports;
+routed figures from the whole `signoff` run. SRAM-based timing rests on the
+fakeram typical-only views and is an estimate.
 
 | target | goal | measured | state |
 |---|---|---|---|
 | `core_clk` setup at SS, placed | WNS no worse than -47 ps | -2.71 ps (TNS -0.03 ns), runs/heap_timing.rst | met |
 | setup and hold after the clock tree | 0 ps | setup -5.96 ps (TNS -0.05 ns) at SS, hold +6.25 ps at FF, 7,111 hold buffers, runs/08_first_full_pass.rst (the clean build's tree database is identical) | open |
-| setup and hold at global route | 0 ps | setup -1.81 ps (TNS -0.003 ns), hold +8.68 ps, no overflow, 327 hold buffers | open |
-| setup and hold, routed and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup -68.1 ps at SS (136 endpoints, TNS -3.33 ns), +82.7 ps at TT, +125.3 ps at FF; hold -16.6 ps at SS, -5.2 ps at TT, -5.8 ps at FF | open |
-| slew (`signoff` electrical) | at most 320 ps | 128 pins over at SS (387 ps worst), 50 at TT, 56 at FF | open |
-| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 64.5 ps at 2 of 796 port registers; clock slew 42.8 ps | open |
-| detailed routing | no violation | 0 after 8 passes, 45.6 minutes at 10 threads, 643 mm of wire, 822,225 vias | met |
+| setup and hold at global route | 0 ps | setup -1.40 ps (TNS -0.002 ns), hold +9.04 ps, no overflow, 328 hold buffers | open |
+| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup -74.4 ps at SS (102 endpoints, TNS -2.44 ns), +88.4 ps at TT, +139.6 ps at FF; hold +11.2 ps at SS, +9.2 ps at TT, +2.4 ps at FF | open (setup at SS) |
+| slew (`signoff` electrical) | at most 320 ps | 87 pins over at SS (385 ps worst), 41 at TT, 68 at FF | open |
+| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 52.8 ps at 1 of 796 port registers (an early one); clock slew 42.4 ps | open |
+| detailed routing | no violation | 0 after 8 passes, 39.6 minutes at 10 threads; the post-route repair's route 0 in one attempt, 14.5 minutes; 643 mm of wire, 828,018 vias (`signoff`) | met |
 | placement, macros, grid, routing, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers) | met |
 | gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | passed | met |
 | static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.9 mV) | met |
@@ -50,45 +52,44 @@ views and is an estimate.
 | bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim 22 of 22 items | met |
 | coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258) | met |
 | mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20 | met |
-| cells, synthesized | about 50,000 | 56,621; 67,844 placed after the tree and repair | over |
-| SLVT share | at most 32% of cells | 1.6% (1,094 of 67,771 cells), routed | met |
+| cells, synthesized | about 50,000 | 56,621; 67,911 placed after the tree and repairs | over |
+| SLVT share | at most 32% of cells | 1.9% (1,260 of 67,838 cells), routed | met |
 | starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 54.9% routed | met |
 | scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted | met |
 | four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist | met |
-| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 484, 0, 0 | open |
-| `signoff run` whole | SIGNOFF PASS | SIGNOFF FAIL in `make signoff`: record (hold moved from the recorded -39.0 ps), open slack, clocks, electrical; then `signoff run --record` on the same layout: SIGNOFF OPEN (slack, clocks, electrical open; 24 passed) | open |
+| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 413 of 9,574 trunk segments, 0, 0 | open |
+| `signoff run` whole | SIGNOFF PASS | SIGNOFF FAIL in `make signoff`: record (hold moved from the recorded -16.6 ps to +2.4 ps), open slack, clocks, electrical, 24 passed; then `signoff run --record --only slack` on the same layout renewed the slack figures in `runs/signoff.csv` | open |
 
 Open items are listed with their figures in `signoff/pending`. No bench
 item is pending, so there is no `tb/pending`.
 
-How `make signoff` was run: a clean clone at 115ca5c started it. It was
-stopped between stages and restarted after each of four later flow commits
-(after placement, after the tree, after global routing, and after the
-post-route repair, whose outputs were then deleted), so every stage of the
-layout above was built in that clone by make from the commit named, and
-none was copied in. The last invocation, at 29b7631, ran from the routed
-database through finishing, GDS, the whole `signoff` run and the own checks
-in 38.6 minutes. A single uninterrupted run of one commit has not been made.
+How `make signoff` was run: a clean clone at 640d30f ran it once, from an
+empty build folder to the end, without a stop, in 156 minutes of flow and
+`signoff` plus the own checks (05:27 to 08:10 on this machine). Its exit
+status was non-zero: `signoff` failed on the record and the rule report
+failed.
 
 What is known to be weak:
 
-- Setup misses by 68 ps at SS, hold by up to 17 ps, and the port skew by
-  17.6 ps. The worst setup paths launch from leaves clocked about 130 ps late:
-  39 of the 568 leaf-balancing BUFx2 stayed up to 67 um from the leaf
-  drivers that `flow/clock_leaves.tcl` moves before global routing, and
-  drive that wire. They should move with their drivers; that restarts the
-  flow at global routing.
-- The post-route repair (`make eco-trial`) works against the flow's own
-  extraction, which reads the same worst slacks as `signoff` to within 0.05 ps, and its estimate
-  closed setup, hold and slew. Routed, it read -557.9 ps: its incremental
-  global routing sent the rerouted nets round long detours. It is out of
-  the chain to GDS until its rerouted nets keep sensible guides.
-- Slew misses at 128 data pins at SS; the clock pins meet their limit
-  (42.8 ps at TT against 60 ps).
+- Setup misses by 74 ps at SS; the port skew by 5.9 ps at one early register
+  (`heap/u_level4/node[3].stored[45]`). Before the post-route repair the
+  same layout read -51.3 ps: the repair closed hold and cut the slew misses,
+  but the incremental global route of its session routes some new and
+  changed nets on M2 and M3 round congested areas, and the worst path now
+  runs through one of them (`heap/place12899`, 170 ps of wire). A trial of
+  box guides for the rerouted nets did not converge in the detailed router
+  (189 violations after ten passes). A route for those nets that keeps to
+  the upper layers is the open step (runs/10_repair_in_chain.rst).
+- Slew misses at 87 data pins at SS; the clock pins meet their limit
+  (42.4 ps at TT against 60 ps).
 - The macros are clocked about 120 to 145 ps ahead of the registers, not the
   80 ps asked, because the leaf balancing after the chains raises the
   registers' mean.
-- 484 short clock trunk wires below M6 (rule report).
+- 413 clock trunk wire segments below M6 beyond the 1 um pin allowance
+  (rule report). On the routed layout of the balancing trial, which has the
+  same detailed route, 308 of them reach to within 2 um of a pin (jogs of 1
+  to 4 um on M2 to M5 into a buffer's pin) and 37 are M5 pieces under
+  0.25 um between vias far from any pin.
 - 7,111 hold buffers after the tree, most on scan paths.
 - Four mutants survive within the bars, and no bench that fits the 40 s
   budget can reach them. Each changes one locator bit of a heap entry: bit
