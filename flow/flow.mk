@@ -22,6 +22,20 @@ ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(FLOW_WORK)/objects \
 	NUM_CORES=6
 
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates:
+# a fresh checkout dates every file anew. Each stage depends on a stamp that
+# holds its inputs' checksums, by paths inside the repository, and that is
+# rewritten only when they differ. make reads a stamp's date again after its
+# recipe, so an unchanged stamp restarts nothing.
+.PHONY: FORCE
+FORCE:
+%.sha256: FORCE
+	@mkdir -p $(@D)
+	@cd $(FLOW_ROOT) && sha256sum $(patsubst $(FLOW_ROOT)/%,%,$(STAMP_INPUTS_$(notdir $*))) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $(notdir $*) changed"; fi
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
 # STAGE INPUTS
 # A change to a stage's scripts restarts the flow from that stage. Settings
 # in config.mk restart floorplan and placement; synthesis settings need
@@ -40,16 +54,20 @@ synth: $(FLOW_RESULTS)/1_synth.odb
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_RTL) $(FLOW_SDC)
+STAMP_INPUTS_synth = $(FLOW_RTL) $(FLOW_SDC)
+STAMP_INPUTS_floorplan = $(FLOW_FLOORPLAN)
+STAMP_INPUTS_place = $(FLOW_PLACE)
+
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha256
 	$(ORFS_SYNTH) clean_synth
 	$(ORFS_SYNTH) synth
 	cp $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN)
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha256
 	$(ORFS_STAGES) clean_floorplan
 	$(ORFS_STAGES) floorplan
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE)
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha256
 	$(ORFS_STAGES) clean_place
 	$(ORFS_STAGES) place
 
