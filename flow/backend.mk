@@ -23,9 +23,18 @@ BACKEND_CTS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/config_backend.mk $(
 	$(addprefix $(FLOW_ROOT)/flow/,cts.tcl post_cts.tcl sram_clocks.tcl padding.tcl)
 BACKEND_GRT = $(addprefix $(FLOW_ROOT)/flow/,route.tcl routing_layers.tcl clock_leaves.tcl port_buffers.tcl global_routed.tcl reserved_check.tcl)
 BACKEND_ROUTE = $(FLOW_ROOT)/flow/reserved_check.tcl
-BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco_parasitics.tcl eco.tcl eco_extract.tcl routing_layers.tcl padding.tcl)
+BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco_parasitics.tcl eco_swap.tcl eco.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
+BACKEND_ECO_SKEW = $(addprefix $(FLOW_ROOT)/flow/,eco_swap.tcl eco_skew.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
 BACKEND_ECO_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl eco_extract.tcl reserved_check.tcl)
 BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
+BACKEND_STAMPS = $(BACKEND_HOME)/stamps
+STAMP_INPUTS_cts = $(BACKEND_CTS)
+STAMP_INPUTS_grt = $(BACKEND_GRT)
+STAMP_INPUTS_route = $(BACKEND_ROUTE)
+STAMP_INPUTS_eco = $(BACKEND_ECO)
+STAMP_INPUTS_eco_skew = $(BACKEND_ECO_SKEW)
+STAMP_INPUTS_eco_route = $(BACKEND_ECO_ROUTE)
+STAMP_INPUTS_finish = $(BACKEND_FINISH)
 
 .PHONY: cts grt route eco finish gds backend-copy routed-picture
 
@@ -42,42 +51,62 @@ backend-copy:
 	mkdir -p $(BACKEND_RESULTS)
 	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(BACKEND_RESULTS)/
 
-$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_CTS)
+$(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_STAMPS)/cts.sha256
 	$(ORFS_BACKEND) do-cts
 
-$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_GRT)
+$(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_STAMPS)/grt.sha256
 	$(ORFS_BACKEND) do-5_1_grt
 
-$(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_ROUTE)
+$(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_STAMPS)/route.sha256
 	$(ORFS_BACKEND) do-5_2_route do-5_3_fillcell
 
 # POST-ROUTE REPAIR
-# flow/eco_parasitics.tcl extracts the routed and filled database, flow/eco.tcl
-# repairs it against those parasitics, and flow/eco_route.tcl routes what the
-# repair changed into 5_5_eco_route.odb. That database, with the SDC of
-# global routing, is the routed result that ORFS's finishing steps read.
-$(BACKEND_RESULTS)/5_4_eco_repaired.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_ECO)
+# flow/eco_parasitics.tcl extracts the routed and filled database,
+# flow/eco_swap.tcl swaps thresholds with every wire kept, flow/eco.tcl
+# repairs the rest against those parasitics, and flow/eco_route.tcl routes
+# what the repair changed into 5_5_eco_route.odb.
+$(BACKEND_RESULTS)/5_4_eco_repaired.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_STAMPS)/eco.sha256
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
+	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 
 # A pin that the router finds without an access point (DRT-1231) is listed,
-# and the step runs again with that pin's net rerouted whole.
-ECO_RETRY_PINS = $(BACKEND_HOME)/objects/5_5_eco_reroute.txt
-$(BACKEND_RESULTS)/5_5_eco_route.odb: $(BACKEND_RESULTS)/5_4_eco_repaired.odb $(BACKEND_ECO_ROUTE)
-	rm -f $(ECO_RETRY_PINS)
+# and the step runs again with that pin's net rerouted whole. Arguments: the
+# routed database's stem, the repaired database, the extraction's stem.
+define eco_route_recipe
+	rm -f $(BACKEND_HOME)/objects/$(1)_reroute.txt
 	for attempt in 1 2 3 4; do \
-		log=$(BACKEND_HOME)/logs/5_5_eco_route_$$attempt.log; \
-		$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt && exit 0; \
+		log=$(BACKEND_HOME)/logs/$(1)_$$attempt.log; \
+		$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_route.tcl RUN_LOG_NAME_STEM=$(1)_$$attempt \
+			ECO_ROUTE_IN=$(2) ECO_ROUTE_OUT=$(1).odb ECO_ROUTE_SPEF=$(3) && exit 0; \
 		grep -q "DRT-1231" $$log || exit 1; \
-		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(ECO_RETRY_PINS); \
+		sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log >> $(BACKEND_HOME)/objects/$(1)_reroute.txt; \
 	done; \
 	exit 1
+endef
 
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_5_eco_route.odb
-	cp $(BACKEND_RESULTS)/5_5_eco_route.odb $(BACKEND_RESULTS)/5_route.odb
+$(BACKEND_RESULTS)/5_5_eco_route.odb: $(BACKEND_RESULTS)/5_4_eco_repaired.odb $(BACKEND_STAMPS)/eco_route.sha256
+	$(call eco_route_recipe,5_5_eco_route,5_4_eco_repaired.odb,5_4_eco_after)
+
+# SECOND PASS
+# flow/eco_swap.tcl swaps thresholds again against the first pass's routed
+# extraction, flow/eco_skew.tcl repairs slew, delays the clock of registers
+# that still miss setup and repairs hold, and flow/eco_route.tcl routes that
+# into 5_7_eco_route.odb. That database, with the SDC of global routing, is
+# the routed result that ORFS's finishing steps read.
+$(BACKEND_RESULTS)/5_6_eco_repaired.odb: $(BACKEND_RESULTS)/5_5_eco_route.odb $(BACKEND_STAMPS)/eco_skew.sha256
+	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_eco_swap \
+		ECO_SWAP_IN=5_5_eco_route.odb ECO_SWAP_SPEF=5_4_eco_after ECO_SWAP_OUT=5_6_eco_swapped.odb
+	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_skew.tcl RUN_LOG_NAME_STEM=5_6_eco_skew
+
+$(BACKEND_RESULTS)/5_7_eco_route.odb: $(BACKEND_RESULTS)/5_6_eco_repaired.odb $(BACKEND_STAMPS)/eco_route.sha256
+	$(call eco_route_recipe,5_7_eco_route,5_6_eco_repaired.odb,5_7_eco_after)
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_7_eco_route.odb
+	cp $(BACKEND_RESULTS)/5_7_eco_route.odb $(BACKEND_RESULTS)/5_route.odb
 	cp $(BACKEND_RESULTS)/5_1_grt.sdc $(BACKEND_RESULTS)/5_route.sdc
 
-$(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_FINISH)
+$(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_STAMPS)/finish.sha256
 	$(ORFS_BACKEND) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 
 $(BACKEND_RESULTS)/6_final.gds: $(BACKEND_RESULTS)/6_final.odb

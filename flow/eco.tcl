@@ -2,23 +2,28 @@
 # Global-route parasitics misjudge the routed design: on the routed database
 # of d0728ce the stage at global route read -2.5 ps of setup, and sign-off's
 # extraction -84.6 ps, 164 endpoints, with 136 pins over the slew limit. This
-# stage extracts the routed database, repairs slew, setup and hold against
-# those parasitics at both corners, legalizes only the new and changed cells,
-# reroutes the nets that they touch, and extracts once more to report what
-# the repair left. It reads 5_3_fillcell.odb with the parasitics that
-# eco_parasitics.tcl extracted, and writes 5_4_eco_repaired.odb, which
-# eco_route.tcl routes.
+# stage repairs slew, setup and hold against the parasitics that
+# eco_parasitics.tcl extracted, at both corners, after eco_swap.tcl has
+# swapped thresholds without touching a wire. It legalizes only the new and
+# resized cells, and leaves without wires the nets that they touch, which
+# eco_route.tcl routes. It reads 5_4_eco_swapped.odb and writes
+# 5_4_eco_repaired.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_4_eco_swapped.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5 }]
 set eco_hold_margin [expr { [info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5 }]
 
 source [file join [file dirname [info script]] eco_extract.tcl]
-# New and changed nets have no extracted parasitics, and the repair times
-# them with no wire (EST-0027): on the clean build of 29b7631 it estimated
-# +5.0 ps of setup and routed read -48.8 ps. A trial that set the placement
+# New nets have no extracted parasitics, and the repair times them with no
+# wire (EST-0027): on the clean build of 29b7631 it estimated +5.0 ps of
+# setup and routed read -48.8 ps. Every net that this stage changes is
+# rerouted, so eco_swap.tcl does what it can first with the wires kept: on
+# the routed layout of 640d30f its swaps took setup from -51.3 to -17.9 ps,
+# this stage then resized 7 cells, and routed and extracted the result read
+# -20.9 ps, where the same repair without the swaps first (286 cells
+# resized, 824 nets rerouted) read -74.4 ps. A trial that set the placement
 # estimate ahead of the extracted parasitics repaired with 76 setup buffers
 # instead of 2, the incremental route sent some of their nets round on M2
 # and M3 (heap/u_level4/_3298_: guides from y = 51 to 117 um for pins
@@ -26,34 +31,7 @@ source [file join [file dirname [info script]] eco_extract.tcl]
 # out until the rerouted nets keep direct guides.
 read_parasitics 5_4_eco_before
 
-# WHAT MAY MOVE
-# Every placed cell is locked, so that the legalization after the repair
-# moves only the cells that the repair adds or resizes. The cells' old
-# masters, places and connections are kept to find the nets to reroute.
-remove_fillers
-set old_status [dict create]
-set old_cells [dict create]
-foreach inst [$block getInsts] {
-  dict set old_status $inst [$inst getPlacementStatus]
-  dict set old_cells $inst [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if { [$inst getPlacementStatus] == "PLACED" } {
-    $inst setPlacementStatus LOCKED
-  }
-}
-proc net_pins { net } {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-set old_pins [dict create]
-foreach net [$block getNets] {
-  dict set old_pins $net [net_pins $net]
-}
+source [file join [file dirname [info script]] eco_lock.tcl]
 
 # REPAIR
 # ORFS sets the cell bans in each stage's own script, so this one sets them
@@ -81,78 +59,44 @@ source [file join [file dirname [info script]] routing_layers.tcl]
 # upper layers are full it still routes on M2 and M3 (runs/10).
 set_global_routing_layer_adjustment M2-M7 0
 global_route -start_incremental
+
+# PORT REGISTER CLOCK DELAY
+# Sign-off measures the clock latency of the registers at the ports against
+# their mean. A register named here ends a scan chain, so it launches a
+# scan_out port, and its gated clock arrives early: on the routed layout of
+# 640d30f, heap/u_level4/node[3].stored[45] read 370.3 ps at SS in func
+# against a mean of 423.1 ps, 52.8 ps off for a limit of 46.9 ps. One buffer
+# between its leaf net and its clock pin delays it alone; the leaf net keeps
+# its other registers, so it stays a leaf and no trunk is added. In a trial
+# on that layout the buffer put it 23.4 ps after the other registers of its
+# leaf at SS (flow extraction).
+set late_registers [list {heap/u_level4/node\[3\].stored\[45\]$_SDFF_PP0_}]
+set delay_index 0
+foreach name $late_registers {
+  set inst [$block findInst $name]
+  if { $inst == "NULL" } {
+    utl::error FLW 750 "No register $name for a clock delay."
+  }
+  set clock_pin [$inst findITerm CLK]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/CLK"] \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name port_clock_delay_$delay_index -net_name port_clock_delay_net_$delay_index
+  set buffer [[[$clock_pin getNet] getFirstOutput] getInst]
+  if { ![string match port_clock_delay_* [$buffer getName]] } {
+    utl::error FLW 756 "No clock delay buffer ahead of $name."
+  }
+  $buffer setDoNotTouch 1
+  utl::info FLW 757 "[$buffer getName] delays the clock of $name."
+  report_checks -path_delay min -through [get_pins "[$inst getName]/CLK"] -format full_clock_expanded -digits 1
+  incr delay_index
+}
+
 repair_design -verbose
 repair_timing -setup -setup_margin $eco_setup_margin -skip_gate_cloning -verbose
 unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_L]
 repair_timing -hold -hold_margin $eco_hold_margin -verbose
 
-# LEGALIZATION
-# Resized cells are set free; new cells are free already.
-set changed_cells 0
-foreach inst [$block getInsts] {
-  if { ![dict exists $old_cells $inst] } {
-    continue
-  }
-  if { [[$inst getMaster] getName] != [lindex [dict get $old_cells $inst] 0] } {
-    $inst setPlacementStatus PLACED
-    incr changed_cells
-  }
-}
-source [file join [file dirname [info script]] padding.tcl]
-detailed_placement
-check_placement -verbose
-foreach inst [$block getInsts] {
-  if { [dict exists $old_status $inst] } {
-    $inst setPlacementStatus [dict get $old_status $inst]
-  }
-}
-global_connect
-
-# NETS TO REROUTE
-# A net is rerouted when its pins changed, or when a cell on it was resized
-# or moved.
-set moved_cells {}
-foreach inst [$block getInsts] {
-  if { [dict exists $old_cells $inst] } {
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-    if { $now != [dict get $old_cells $inst] } {
-      lappend moved_cells $inst
-    }
-  }
-}
-set reroute [dict create]
-foreach inst $moved_cells {
-  foreach iterm [$inst getITerms] {
-    if { [$iterm getNet] != "NULL" } {
-      dict set reroute [$iterm getNet] 1
-    }
-  }
-}
-foreach net [$block getNets] {
-  if { ![dict exists $old_pins $net] || [net_pins $net] != [dict get $old_pins $net] } {
-    dict set reroute $net 1
-  }
-}
-set destroyed 0
-foreach net [dict keys $reroute] {
-  if { [$net isSpecial] } {
-    continue
-  }
-  set wire [$net getWire]
-  if { $wire != "NULL" } {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-utl::info FLW 740 "[expr { [llength [$block getInsts]] - [dict size $old_cells] }] cells added, $changed_cells resized,\
-  [llength $moved_cells] changed or moved; $destroyed nets to reroute."
-global_route -end_incremental
-
-set unrouted 0
-foreach net [$block getNets] {
-  if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
-    incr unrouted
-  }
-}
-utl::info FLW 742 "$unrouted nets without wires after global routing."
+source [file join [file dirname [info script]] eco_commit.tcl]
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco_repaired.odb

@@ -1,8 +1,13 @@
 # POST-ROUTE REPAIR: ROUTING
-# Routes the nets that eco.tcl left without wires, fills the rows, writes
-# 5_5_eco_route.odb, and extracts and reports what the repair left.
+# Routes the nets that a repair pass left without wires, fills the rows,
+# writes the routed database, and extracts and reports what the pass left.
+# The first pass reads 5_4_eco_repaired.odb and writes 5_5_eco_route.odb
+# with 5_4_eco_after.spef; the make rules name the files of the second.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_4_eco_repaired.odb 5_1_grt.sdc
+set route_in [expr { [info exists ::env(ECO_ROUTE_IN)] ? $::env(ECO_ROUTE_IN) : "5_4_eco_repaired.odb" }]
+set route_out [expr { [info exists ::env(ECO_ROUTE_OUT)] ? $::env(ECO_ROUTE_OUT) : "5_5_eco_route.odb" }]
+set route_spef [expr { [info exists ::env(ECO_ROUTE_SPEF)] ? $::env(ECO_ROUTE_SPEF) : "5_4_eco_after" }]
+load_design $route_in 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 source [file join [file dirname [info script]] eco_extract.tcl]
@@ -19,7 +24,7 @@ source [file join [file dirname [info script]] eco_extract.tcl]
 # although neither its cell nor its net changed (DRT-1231). The make rule
 # then lists the pin and repeats this step, which reroutes the pin's net
 # whole.
-set retry_pins $::env(OBJECTS_DIR)/5_5_eco_reroute.txt
+set retry_pins $::env(OBJECTS_DIR)/[file rootname $route_out]_reroute.txt
 if { [file exists $retry_pins] } {
   set file [open $retry_pins]
   foreach pin [split [string trim [read $file]] "\n"] {
@@ -38,7 +43,7 @@ if { [file exists $retry_pins] } {
 
 # DETAILED ROUTING
 source [file join [file dirname [info script]] reserved_check.tcl]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
+detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $route_out]_drc.rpt \
   -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
 if { $violations > 0 } {
@@ -49,10 +54,10 @@ if { $violations > 0 } {
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$route_out
 
 # WHAT THE REPAIR LEFT
-extract_and_read 5_4_eco_after
+extract_and_read $route_spef
 eco_report "after repair"
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -group_path_count 3 -digits 1

@@ -1,0 +1,82 @@
+# THRESHOLD SWAPS AFTER ROUTING
+# A cell swapped to another threshold of the same size keeps its pins and
+# its outline (the kit's L, SL and R views differ only in the implant layer),
+# so the routed wires stay and the extracted parasitics still hold. The
+# post-route repair swaps first, in a session of its own whose incremental
+# global route is never ended: ending it removes the wires of every net that
+# it marked dirty. The first pass reads 5_3_fillcell.odb and writes
+# 5_4_eco_swapped.odb; the make rules name the files of the second.
+source $::env(SCRIPTS_DIR)/load.tcl
+set swap_in [expr { [info exists ::env(ECO_SWAP_IN)] ? $::env(ECO_SWAP_IN) : "5_3_fillcell.odb" }]
+set swap_spef [expr { [info exists ::env(ECO_SWAP_SPEF)] ? $::env(ECO_SWAP_SPEF) : "5_4_eco_before" }]
+set swap_out [expr { [info exists ::env(ECO_SWAP_OUT)] ? $::env(ECO_SWAP_OUT) : "5_4_eco_swapped.odb" }]
+load_design $swap_in 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 5 }]
+source [file join [file dirname [info script]] eco_extract.tcl]
+read_parasitics $swap_spef
+set_dont_use $::env(DONT_USE_CELLS)
+proc unwired_nets { } {
+  set unwired 0
+  foreach net [[ord::get_db_block] getNets] {
+    if { ![$net isSpecial] && [$net getWire] == "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 } {
+      incr unwired
+    }
+  }
+  return $unwired
+}
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters $inst [[$inst getMaster] getName]
+}
+set unwired_before [unwired_nets]
+# The resizer's swaps call back into the global router, which must be set
+# up for incremental routing or it crashes (signal 11 in addDirtyNet), and
+# which removes the wires of every net on a swapped cell (1,077 nets in a
+# trial). The wires are detached from their nets for the swaps and attached
+# again after them; the incremental route is never ended. Timing reads the
+# extracted parasitics, not the wires.
+source [file join [file dirname [info script]] routing_layers.tcl]
+global_route -start_incremental
+set held_wires {}
+foreach net [$block getNets] {
+  if { [$net isSpecial] } {
+    continue
+  }
+  set wire [$net getWire]
+  if { $wire != "NULL" } {
+    $wire detach
+    lappend held_wires $wire $net
+  }
+}
+utl::info FLW 751 "[expr { [llength $held_wires] / 2 }] wires held during the swaps."
+repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_last_gasp -verbose
+foreach { wire net } $held_wires {
+  if { [$net getWire] != "NULL" } {
+    utl::error FLW 752 "[$net getName] has a wire again before its own is attached."
+  }
+  $wire attach $net
+}
+eco_report "after threshold swaps"
+set swapped 0
+foreach inst [$block getInsts] {
+  if { ![dict exists $masters $inst] } {
+    utl::error FLW 746 "The threshold swaps added [$inst getName]."
+  }
+  set old [dict get $masters $inst]
+  set new [[$inst getMaster] getName]
+  if { $old == $new } {
+    continue
+  }
+  if { [regsub {_ASAP7_75t_(L|SL|R)$} $old {}] != [regsub {_ASAP7_75t_(L|SL|R)$} $new {}] } {
+    utl::error FLW 747 "[$inst getName] changed from $old to $new, not in threshold only."
+  }
+  incr swapped
+}
+set unwired_after [unwired_nets]
+if { $unwired_after != $unwired_before } {
+  utl::error FLW 748 "$unwired_before nets without wires before the swaps and $unwired_after after."
+}
+utl::info FLW 749 "$swapped cells swapped in threshold only; $unwired_after nets without wires."
+orfs_write_db $::env(RESULTS_DIR)/$swap_out
