@@ -90,8 +90,8 @@ $(BACKEND_RESULTS)/5_5_eco_route.odb: $(BACKEND_RESULTS)/5_4_eco_repaired.odb $(
 
 # SECOND PASS
 # flow/eco_swap.tcl swaps thresholds again against the first pass's routed
-# extraction, flow/eco_skew.tcl repairs slew, delays the clock of registers
-# that still miss setup and repairs hold, and flow/eco_route.tcl routes that
+# extraction, flow/eco_skew.tcl delays the clock of registers that still
+# miss setup and repairs hold, and flow/eco_route.tcl routes that
 # into 5_7_eco_route.odb. That database, with the SDC of global routing, is
 # the routed result that ORFS's finishing steps read.
 $(BACKEND_RESULTS)/5_6_eco_repaired.odb: $(BACKEND_RESULTS)/5_5_eco_route.odb $(BACKEND_STAMPS)/eco_skew.sha256

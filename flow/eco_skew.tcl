@@ -4,9 +4,9 @@
 # on the routed layout of 640d30f it estimated +5.0 ps of setup and routed
 # read -20.9 ps at 15 endpoints. This pass starts from the first pass's
 # routed and extracted result, after eco_swap.tcl has swapped thresholds on
-# it once more with every wire kept. It repairs slew, delays the clock of
-# registers that still miss setup where their own launch paths have room,
-# and repairs hold, so that no data net on a failing path is rerouted. It
+# it once more with every wire kept. It delays the clock of registers that
+# still miss setup where their own launch paths have room, and repairs hold,
+# so that no data net on a failing path is rerouted. It
 # reads 5_6_eco_swapped.odb with 5_4_eco_after.spef and writes
 # 5_6_eco_repaired.odb, which eco_route.tcl routes into 5_7_eco_route.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -33,7 +33,10 @@ set_global_routing_layer_adjustment M2-M7 0
 global_route -start_incremental
 
 # SLEW
-repair_design -verbose
+# No slew repair in this pass. Its new nets are timed with no wire, and in a
+# trial on the routed layout of 640d30f it buffered the 86-load select net
+# of drain with BUFx24 cells whose routed wire then made drain/_2064_ 152 ps
+# slow: routed, setup fell from -20.9 to -39.0 ps (TNS -1.30 ns).
 
 # CLOCK DELAYS FOR SETUP
 # A register whose data pin still misses setup by the margin gets one
