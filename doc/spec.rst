@@ -812,9 +812,19 @@ registers, and the balancing buffers that feed only that leaf buffer stand
 with it, so that no BUFx2 of the balancing drives a long wire into a leaf.
 
 Timing is closed against extracted parasitics. After detailed routing the
-flow extracts the routed design, repairs slew, setup and hold with 5 ps of
-margin at the slow and fast corners, and reroutes only the nets that the
-repair touched.
+flow extracts the routed design and repairs it in two passes, each with 5 ps
+of margin at the slow and fast corners. Each pass first swaps cells between
+threshold flavours of the same size, which keeps every wire, since the kit's
+L, SL and R views of a cell differ only in the implant layer. The first pass
+then repairs slew, setup and hold, and reroutes only the nets that it
+touched. The second pass starts from that routed result extracted again; it
+delays the clock of each register that still misses setup by
+one buffer ahead of its clock pin where the register's own launch paths
+keep their slack, and repairs hold. The register that ends scan chain 10,
+``heap/u_level4/node[3].stored[45]``, launches ``scan_out[10]`` and sits on
+an early gated leaf, so it too gets one such buffer, which brings it within
+the port skew limit. These buffers hang below the leaf buffers, so they add
+no trunk.
 
 In the shift mode both clock ports run at 100 MHz in phase.
 

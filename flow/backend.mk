@@ -34,6 +34,7 @@ STAMP_INPUTS_route = $(BACKEND_ROUTE)
 STAMP_INPUTS_eco = $(BACKEND_ECO)
 STAMP_INPUTS_eco_skew = $(BACKEND_ECO_SKEW)
 STAMP_INPUTS_eco_route = $(BACKEND_ECO_ROUTE)
+STAMP_INPUTS_supply = $(FLOW_ROOT)/flow/supply_connect.tcl
 STAMP_INPUTS_finish = $(BACKEND_FINISH)
 
 .PHONY: cts grt route eco finish gds backend-copy routed-picture
@@ -92,8 +93,7 @@ $(BACKEND_RESULTS)/5_5_eco_route.odb: $(BACKEND_RESULTS)/5_4_eco_repaired.odb $(
 # flow/eco_swap.tcl swaps thresholds again against the first pass's routed
 # extraction, flow/eco_skew.tcl delays the clock of registers that still
 # miss setup and repairs hold, and flow/eco_route.tcl routes that
-# into 5_7_eco_route.odb. That database, with the SDC of global routing, is
-# the routed result that ORFS's finishing steps read.
+# into 5_7_eco_route.odb.
 $(BACKEND_RESULTS)/5_6_eco_repaired.odb: $(BACKEND_RESULTS)/5_5_eco_route.odb $(BACKEND_STAMPS)/eco_skew.sha256
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_6_eco_swap \
 		ECO_SWAP_IN=5_5_eco_route.odb ECO_SWAP_SPEF=5_4_eco_after ECO_SWAP_OUT=5_6_eco_swapped.odb
@@ -102,8 +102,10 @@ $(BACKEND_RESULTS)/5_6_eco_repaired.odb: $(BACKEND_RESULTS)/5_5_eco_route.odb $(
 $(BACKEND_RESULTS)/5_7_eco_route.odb: $(BACKEND_RESULTS)/5_6_eco_repaired.odb $(BACKEND_STAMPS)/eco_route.sha256
 	$(call eco_route_recipe,5_7_eco_route,5_6_eco_repaired.odb,5_7_eco_after)
 
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_7_eco_route.odb
-	cp $(BACKEND_RESULTS)/5_7_eco_route.odb $(BACKEND_RESULTS)/5_route.odb
+# flow/supply_connect.tcl ties the supply pins of the cells that the repair
+# marked do-not-touch, which global_connect passes over.
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_7_eco_route.odb $(BACKEND_STAMPS)/supply.sha256
+	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/supply_connect.tcl RUN_LOG_NAME_STEM=5_8_supply_connect
 	cp $(BACKEND_RESULTS)/5_1_grt.sdc $(BACKEND_RESULTS)/5_route.sdc
 
 $(BACKEND_RESULTS)/6_final.odb: $(BACKEND_RESULTS)/5_route.odb $(BACKEND_STAMPS)/finish.sha256
