@@ -9,11 +9,11 @@ kayes_topn,core_area_um2,47143.3
 kayes_topn,die_area_um2,47626.6
 kayes_topn,excepted_endpoints,8
 kayes_topn,exceptions,8
-kayes_topn,hold_slack_ns,0.002447
+kayes_topn,hold_slack_ns,0.004635
 kayes_topn,max_delays_ns,2.8125
 kayes_topn,period_ns,0.9375
 kayes_topn,power_mw,67.7723
-kayes_topn,setup_slack_ns,-0.074387
+kayes_topn,setup_slack_ns,0.004907
 kayes_topn,synth_cells,56621
 kayes_topn,timed_endpoints,40396
 kayes_topn,wire_length_um,643178

@@ -264,3 +264,33 @@ the repair of that stage.
      - 0 (detailed route and repair route); sign-off drc passed
      - 67,911 placed
      - 10_repair_in_chain.rst
+   * - repair trial f
+     - as routed 4, threshold swaps with wires kept ahead of the repair
+     - first repair pass routed, 109 nets
+     - -20.9 (flow extraction, func SDC)
+     - -0.14
+     - +5.0
+     - 0
+     - 0 (detailed route)
+     - 35 cells added
+     - 11_two_pass_repair.rst
+   * - repair trial f2
+     - trial f, second pass with slew repair and clock delays
+     - second pass routed
+     - -39.0 (flow extraction, func SDC)
+     - -1.30
+     - +4.55
+     - 0
+     - 0 (detailed route)
+     - 13 cells added
+     - 11_two_pass_repair.rst
+   * - routed 5
+     - d0728ce, f41d152 flow, ``make signoff`` from the repair on
+     - GDS, whole sign-off, own checks
+     - +4.9 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 (detailed route and both repair routes); sign-off drc passed
+     - 67,917 placed
+     - 11_two_pass_repair.rst
