@@ -4,7 +4,8 @@
 # on the routed layout of 640d30f it estimated +5.0 ps of setup and routed
 # read -20.9 ps at 15 endpoints. This pass starts from the first pass's
 # routed and extracted result, after eco_swap.tcl has swapped thresholds on
-# it once more with every wire kept. It delays the clock of registers that
+# it once more with every wire kept. It repairs slew by driver size and
+# load split (eco_slew.tcl), delays the clock of registers that
 # still miss setup where their own launch paths have room, and repairs hold,
 # so that no data net on a failing path is rerouted. It
 # reads 5_6_eco_swapped.odb with 5_4_eco_after.spef and writes
@@ -33,10 +34,12 @@ set_global_routing_layer_adjustment M2-M7 0
 global_route -start_incremental
 
 # SLEW
-# No slew repair in this pass. Its new nets are timed with no wire, and in a
-# trial on the routed layout of 640d30f it buffered the 86-load select net
-# of drain with BUFx24 cells whose routed wire then made drain/_2064_ 152 ps
-# slow: routed, setup fell from -20.9 to -39.0 ps (TNS -1.30 ns).
+# Drivers resized and loads split on the first pass's extracted wires
+# (eco_slew.tcl). A trial of slew repair by repair_design here, on the
+# routed layout of 640d30f, buffered the 86-load select net of drain with
+# BUFx24 cells whose routed wire then made drain/_2064_ 152 ps slow: routed,
+# setup fell from -20.9 to -39.0 ps (TNS -1.30 ns).
+source [file join [file dirname [info script]] eco_slew.tcl]
 
 # CLOCK DELAYS FOR SETUP
 # A register whose data pin still misses setup by the margin gets one
