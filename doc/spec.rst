@@ -817,10 +817,13 @@ of margin at the slow and fast corners. Each pass first swaps cells between
 threshold flavours of the same size, which keeps every wire, since the kit's
 L, SL and R views of a cell differ only in the implant layer. The first pass
 then repairs slew, setup and hold, and reroutes only the nets that it
-touched. The second pass starts from that routed result extracted again; it
-delays the clock of each register that still misses setup by
-one buffer ahead of its clock pin where the register's own launch paths
-keep their slack, and repairs hold. The register that ends scan chain 10,
+touched. The second pass starts from that routed result extracted again. It
+repairs each net whose slew is over the limit on its extracted wire: the
+driver takes the smallest larger size of its own kind that brings every pin
+of the net to 90% of the limit, and a net that no size clears has its loads
+split by place among new buffers. It then delays the clock of each register
+that still misses setup by one buffer ahead of its clock pin where the
+register's own launch paths keep their slack, and repairs hold. The register that ends scan chain 10,
 ``heap/u_level4/node[3].stored[45]``, launches ``scan_out[10]`` and sits on
 an early gated leaf, so it too gets one such buffer, which brings it within
 the port skew limit. These buffers hang below the leaf buffers, so they add

@@ -294,3 +294,43 @@ the repair of that stage.
      - 0 (detailed route and both repair routes); sign-off drc passed
      - 67,917 placed
      - 11_two_pass_repair.rst
+   * - slew trial s1
+     - routed 5's second pass with a slew step, buffers after registers
+     - second pass routed, 55 nets
+     - +4.95 (flow extraction, flow SDC)
+     - 0
+     - +0.94
+     - 0
+     - 0 (detailed route)
+     - 18 resized, 11 buffers
+     - 12_slew_repair.rst
+   * - slew trial s2
+     - as s1, registers resized instead
+     - second pass routed, 67 nets
+     - +4.96 (flow extraction, flow SDC)
+     - 0
+     - +4.55
+     - 0
+     - 0 (detailed route)
+     - 21 resized, 8 buffers
+     - 12_slew_repair.rst
+   * - routed 5 again
+     - d0728ce, 33a4af7 flow, ``make signoff`` from an empty build
+     - GDS, whole sign-off, own checks
+     - +4.9 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 (detailed route and both repair routes); sign-off drc passed
+     - 67,917 placed
+     - 12_slew_repair.rst
+   * - routed 6
+     - d0728ce, 658aad9 flow, ``make signoff`` from the second repair pass
+     - GDS, whole sign-off (SIGNOFF PASS), own checks
+     - +5.0 (sign-off, SS)
+     - 0
+     - +4.6 (sign-off, FF)
+     - 0
+     - 0 (detailed route and both repair routes); sign-off drc passed
+     - 67,925 placed
+     - 12_slew_repair.rst

@@ -14,40 +14,40 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 
 ## Status
 
-Not signed off. The design is built at full size with all eight macros and
-taken to a routed database and GDS by `make signoff`. The whole `signoff`
-run on that layout meets setup and hold at every corner in both modes and
-the port skew; it ends with electrical open (slew at 72 pins at SS) and the
-record failed (its setup figure was that of the layout before), with every
-other check passed. The record was then renewed. The rule report of the own
-checks still counts clock trunk jogs below M6 (runs/11_two_pass_repair.rst).
+The whole `signoff` run passes: SIGNOFF PASS, 28 checks passed, none open,
+on the layout that `make signoff` builds at 658aad9. The design is built at
+full size with all eight macros and taken to a routed database and GDS; it
+meets setup, hold, slew and the clock limits at every corner in both modes.
+One own check is still open: the rule report counts 413 clock trunk
+segments below M6 beyond its pin allowance (runs/12_slew_repair.rst). The
+project is therefore not closed, and its release bars have not been run.
 
 **RTL freeze.** The RTL is frozen at d0728ce: `rtl/`, `design.json` and
 `constraints/` are unchanged since then. From here on an RTL change needs a
 reason from a report, a review or a failing test.
 
-Figures come from `make signoff BACKEND_CORES=10` at commit f41d152 (flow)
+Figures come from `make signoff BACKEND_CORES=10` at commit 658aad9 (flow)
 on the RTL of d0728ce, unless the row says otherwise; later commits change
-only documents, `signoff/pending` and the run record file. That run was made
-in the clone that had built 640d30f from empty in one uninterrupted
-`make signoff`: the stages through detailed routing have the same inputs at
-both commits, so their databases were kept and the post-route repair, the
-finishing steps, GDS, the whole `signoff` run and the own checks were made
-again. Bench, coverage and mutant figures are from that run's `signoff`
-checks on the RTL;
-placement, clock tree and global route figures from the flow's own reports;
-routed figures from the whole `signoff` run. SRAM-based timing rests on the
-fakeram typical-only views and is an estimate.
+only documents, `signoff/pending` and the layout picture. A clean clone of
+33a4af7 first ran `make signoff` from an empty build folder to the end in
+one invocation (3 h 40 min); 658aad9 adds only the slew step of the second
+repair pass, so a clone of it took a copy of that build folder and rebuilt
+from the second pass on (71 min), as the stages restart on a change of
+their inputs' content. Bench, coverage and mutant figures are from that
+run's `signoff` checks on the RTL; placement, clock tree and global route
+figures from the flow's own reports; routed figures from the whole
+`signoff` run. SRAM-based timing rests on the fakeram typical-only views and
+is an estimate.
 
 | target | goal | measured | state |
 |---|---|---|---|
 | `core_clk` setup at SS, placed | WNS no worse than -47 ps | -2.71 ps (TNS -0.03 ns), runs/heap_timing.rst | met |
 | setup and hold after the clock tree | 0 ps | setup -5.96 ps (TNS -0.05 ns) at SS, hold +6.25 ps at FF, 7,111 hold buffers, runs/08_first_full_pass.rst (the clean build's tree database is identical) | open |
 | setup and hold at global route | 0 ps | setup -1.40 ps (TNS -0.002 ns), hold +9.04 ps, no overflow, 328 hold buffers | open |
-| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup +4.9 ps at SS, +107.3 ps at TT, +151.0 ps at FF (func); hold +10.4 ps at SS, +9.4 ps at TT, +4.6 ps at FF | met |
-| slew (`signoff` electrical) | at most 320 ps | 72 pins over at SS (379 ps worst), 22 at TT, 49 at FF, both modes | open |
-| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 35.4 ps; clock slew 42.6 ps | met |
-| detailed routing | no violation | 0 after 8 passes, 39.6 minutes at 10 threads (640d30f, same inputs); the repair's two routes 0 each in one attempt, 17.7 and 16.0 minutes; 642 mm of wire, 827,073 vias (`signoff`) | met |
+| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup +5.0 ps at SS, +150.4 ps at TT, +199.2 ps at FF (func); hold +10.9 ps at SS, +9.4 ps at TT, +4.6 ps at FF | met |
+| slew (`signoff` electrical) | at most 320 ps | 0 pins over; worst 318.7 ps at SS, 288.8 at TT, 290.5 at FF, both modes | met |
+| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 35.5 ps; clock slew 42.6 ps | met |
+| detailed routing | no violation | 0 violations, 43.5 minutes at 10 threads (33a4af7 from empty, same inputs); the repair's two routes 0 each in one attempt; 642 mm of wire, 827,118 vias (`signoff`) | met |
 | placement, macros, grid, routing, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers) | met |
 | gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | passed | met |
 | static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.9 mV) | met |
@@ -58,29 +58,30 @@ fakeram typical-only views and is an estimate.
 | bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim 22 of 22 items | met |
 | coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258) | met |
 | mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20 | met |
-| cells, synthesized | about 50,000 | 56,621; 67,917 placed after the tree and repairs | over |
-| SLVT share | at most 32% of cells | 2.3% (1,544 of 67,844 cells), routed | met |
+| cells, synthesized | about 50,000 | 56,621; 67,925 placed after the tree and repairs | over |
+| SLVT share | at most 32% of cells | 2.3% (1,544 of 67,852 cells), routed | met |
 | starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 54.9% routed | met |
 | scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted | met |
 | four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist | met |
 | rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 413 of 9,576 trunk segments, 0, 0 | open |
-| `signoff run` whole | SIGNOFF PASS | SIGNOFF FAIL in `make signoff`: record (setup moved from the recorded -74.4 ps to +4.9 ps), open electrical, 26 passed; then `signoff run --record --only slack` on the same layout renewed the slack figures in `runs/signoff.csv` | open |
+| `signoff run` whole | SIGNOFF PASS | SIGNOFF PASS in `make signoff` at 658aad9: 28 passed, none open, record within 2% of `runs/signoff.csv` | met |
 
 Open items are listed with their figures in `signoff/pending`. No bench
 item is pending, so there is no `tb/pending`.
 
-How `make signoff` was run: a clean clone at 640d30f ran it once, from an
-empty build folder to the end, without a stop, in 156 minutes of flow and
-`signoff` plus the own checks. At f41d152 the same clone ran it again: the
-stages restart on a change of their inputs' content (`flow/flow.mk`), so it
-kept the databases through detailed routing and rebuilt from the post-route
-repair. Its exit status was non-zero: `signoff` failed on the record and
-the rule report failed. `make signoff` from an empty build folder has not
-been run at f41d152.
+How `make signoff` was run: a clean clone of 33a4af7 ran it once, from an
+empty build folder to the end, in one invocation of 3 h 40 min with the
+whole `signoff` run and the own checks. It was paused twice for 18 minutes
+(SIGSTOP and SIGCONT of its process group) so that no other detailed route
+ran beside its own; nothing in it was stopped or restarted. Its databases
+and `signoff` figures equal those of the f41d152 build (SIGNOFF OPEN,
+electrical open as listed then). A clone of 658aad9 then took a copy of
+that build folder and rebuilt from the second repair pass on (71 min). Both
+runs exit non-zero because the rule report fails (runs/12_slew_repair.rst).
 
 What is known to be weak:
 
-- Setup is met by 4.9 ps at SS, less than the repair's 5 ps margin. Nine
+- Setup is met by 5.0 ps at SS, no more than the repair's 5 ps margin. Nine
   registers of the level 3 decision (`heap/level3_take_child[0..3]`,
   `heap/level3_take_entry[0..3]`, `heap/valid4`) meet it only through a
   BUFx2 ahead of their clock pins, added by the second repair pass, which
@@ -88,12 +89,11 @@ What is known to be weak:
   (`heap/level3_take_child[2]` 7.5 ps). The paths into them start at level 4
   registers clocked about 67 ps after them (flow extraction).
   The register that ends scan chain 10 has such a buffer for the port skew.
-- The second repair pass times the nets that it adds with no wire. A slew
-  repair in that pass buffered a high-fanout net into a long BUFx24 wire and
-  lost setup once routed, so the pass repairs no slew (runs/11).
-- Slew misses at 72 data pins at SS, most on high-fanout selects in `drain`
-  and `heap` that the placement repair left with long wires; the clock pins
-  meet their limit (42.6 ps at TT against 60 ps).
+- Slew is met by 1.3 ps at SS (`heap/u_level4/_7283_/B2` at 318.7 ps). The
+  slew step of the second repair pass acts only on nets
+  over the limit, so pins just under it keep no margin; its new buffers are
+  timed with no wire until routed, and the nets that feed them keep their
+  old extracted wire until then (runs/12).
 - The macros are clocked about 120 to 145 ps ahead of the registers, not the
   80 ps asked, because the leaf balancing after the chains raises the
   registers' mean.
