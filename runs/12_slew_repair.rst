@@ -190,3 +190,52 @@ Still open
   was under the limit); the step acts only on nets over the limit.
 - Nine level 3 registers still meet setup through their clock delay
   buffers.
+
+Sign-off output of routed 6
+---------------------------
+
+The verdict lines of the whole ``signoff`` run in ``make signoff`` at
+658aad9, as printed (excerpt of its log):
+
+.. code-block:: text
+
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   lock         there is no ../shared/lock, so nothing was compared
+   PASS  size         2 of 2 items passed, 27 s
+   PASS  structure    7 of 7 items passed, 31 s
+   PASS  design       14 of 14 items passed, 36 s
+   N/A   antenna      the kit has no antenna rules
+   PASS  crossings    3 of 3 items passed, 78 s
+   PASS  equiv        6 of 6 items passed, 95 s
+   PASS  lvs          7 of 7 items passed, 264 s
+   PASS  grid         7 of 7 items passed, 333 s
+   PASS  placement    4 of 4 items passed, 389 s
+   PASS  electrical   13 of 13 items passed, 403 s
+   PASS  parasitics   3 of 3 items passed, 407 s
+   PASS  slack        39 of 39 items passed, 407 s
+   PASS  corners      11 of 11 items passed, 407 s
+   PASS  macros       11 of 11 items passed, 803 s
+   PASS  coverage     3 of 3 items passed, 857 s
+   PASS  bench        15 of 15 items passed, 984 s
+   PASS  power        4 of 4 items passed, 1139 s
+   PASS  exceptions   3 of 3 items passed, 1200 s
+   PASS  clocks       16 of 16 items passed, 1200 s
+   PASS  constrained  19 of 19 items passed, 1201 s
+   PASS  sdc          21 of 21 items passed, 1201 s
+   PASS  gatesim      22 of 22 items passed, 1219 s
+   PASS  rtl          6 of 6 items passed, 1291 s
+   PASS  routing      6 of 6 items passed, 1337 s
+   PASS  ir           2 of 2 items passed, 1383 s
+   PASS  drc          3 of 3 items passed, 1464 s
+   PASS  mutants      2 of 2 items passed, 1540 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kayes_topn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+``lock`` reads N/A there because the clone lies outside the project's
+folder, where the locked limits are compared; ``signoff run --only
+lock,size`` in the project's own checkout at 59a2da1 passed ``lock`` (2 of
+2 items).

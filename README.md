@@ -64,7 +64,7 @@ is an estimate.
 | scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted | met |
 | four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist | met |
 | rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 413 of 9,576 trunk segments, 0, 0 | open |
-| `signoff run` whole | SIGNOFF PASS | SIGNOFF PASS in `make signoff` at 658aad9: 28 passed, none open, record within 2% of `runs/signoff.csv` | met |
+| `signoff run` whole | SIGNOFF PASS | SIGNOFF PASS in `make signoff` at 658aad9: 28 passed, none open, record within 2% of `runs/signoff.csv`; `lock` N/A in that clone (outside the project folder), passed in the project at 59a2da1 (`--only lock,size`) | met |
 
 Open items are listed with their figures in `signoff/pending`. No bench
 item is pending, so there is no `tb/pending`.
