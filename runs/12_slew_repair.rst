@@ -239,3 +239,12 @@ The verdict lines of the whole ``signoff`` run in ``make signoff`` at
 folder, where the locked limits are compared; ``signoff run --only
 lock,size`` in the project's own checkout at 59a2da1 passed ``lock`` (2 of
 2 items).
+
+Release run
+-----------
+
+``signoff run signoff/kayes_topn.toml --release -j 8`` in the project's own
+checkout at 32b5579, on the routed 6 build, ended SIGNOFF PASS: 29 passed
+(``lock`` included), not applicable: frozen, antenna, rebuilt, levels,
+faults; 1,424 s. The release bars judge ``signoff``'s checks only; the rule
+report, an own check, still fails and stays in ``signoff/pending``.

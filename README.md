@@ -19,8 +19,10 @@ on the layout that `make signoff` builds at 658aad9. The design is built at
 full size with all eight macros and taken to a routed database and GDS; it
 meets setup, hold, slew and the clock limits at every corner in both modes.
 One own check is still open: the rule report counts 413 clock trunk
-segments below M6 beyond its pin allowance (runs/12_slew_repair.rst). The
-project is therefore not closed, and its release bars have not been run.
+segments below M6 beyond its pin allowance (runs/12_slew_repair.rst), so
+the project is not closed. `signoff run --release` in the project's checkout
+at 32b5579, on the same layout, also ended SIGNOFF PASS (29 passed, `lock`
+included); its bars do not read the own checks.
 
 **RTL freeze.** The RTL is frozen at d0728ce: `rtl/`, `design.json` and
 `constraints/` are unchanged since then. From here on an RTL change needs a
