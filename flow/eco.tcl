@@ -61,25 +61,100 @@ set_global_routing_layer_adjustment M2-M7 0
 global_route -start_incremental
 
 # PORT REGISTER CLOCK DELAY
-# Sign-off measures the clock latency of the registers at the ports against
-# their mean. A register named here ends a scan chain, so it launches a
-# scan_out port, and its gated clock arrives early: on the routed layout of
-# 640d30f, heap/u_level4/node[3].stored[45] read 370.3 ps at SS in func
-# against a mean of 423.1 ps, 52.8 ps off for a limit of 46.9 ps. One buffer
-# between its leaf net and its clock pin delays it alone; the leaf net keeps
+# Sign-off holds the clock latency of each register on a port path within
+# 5% of the period (46.9 ps) of the clock's mean latency at every corner. A
+# register at the end of a scan chain launches a scan_out port, and behind
+# its clock gate it can sit far ahead of the mean: on the routed layout of
+# 501affa, heap/u_level4/node[3].stored[21] read 377.2 ps at SS against a
+# mean of 428.3 ps, 51.2 ps off. The registers are found by their paths, not
+# by name, since the scan order after the tree decides which register ends
+# each chain: every register with a path from an input or to an output,
+# the clock, reset and scan-enable ports aside (the last is held by case
+# analysis in both sign-off modes). Their latencies and the mean are those
+# that the port budgets use (mean_clock_arrival in /opt/signoff/sdc.tcl,
+# midway between early and late, at the slow corner). On the routed layout
+# of 501affa this found 800 registers of core_clk and 98 of cfg_clk, as
+# sign-off counts them, and the same register and offset. One that leads
+# the mean by more than three quarters of the limit gets one buffer between
+# its leaf net and its clock pin, which delays it alone; the leaf net keeps
 # its other registers, so it stays a leaf and no trunk is added. In a trial
-# on that layout the buffer put it 23.4 ps after the other registers of its
-# leaf at SS (flow extraction).
-set late_registers [list {heap/u_level4/node\[3\].stored\[45\]$_SDFF_PP0_}]
+# on the layout of 640d30f the buffer put such a register 23.4 ps after the
+# other registers of its leaf at SS (flow extraction). One that lags the
+# mean by as much is reported, since a buffer cannot advance it.
+source /opt/signoff/sdc.tcl
+proc port_registers { } {
+  set skip [get_ports {core_clk cfg_clk core_rst_n cfg_rst_n scan_en}]
+  set inputs {}
+  set outputs {}
+  foreach port [get_ports *] {
+    if { [lsearch -exact $skip $port] >= 0 } {
+      continue
+    }
+    if { [get_property $port direction] == "input" } {
+      lappend inputs $port
+    } else {
+      lappend outputs $port
+    }
+  }
+  set clock_pins [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set clock_pins [get_full_name $pin] 1
+  }
+  set found [dict create]
+  set ends {}
+  foreach path [find_timing_paths -path_delay max -from $inputs -group_path_count 100000 -endpoint_path_count 1] {
+    lappend ends [get_property $path endpoint]
+  }
+  foreach path [find_timing_paths -path_delay max -to $outputs -group_path_count 100000 \
+      -endpoint_path_count 1000 -unique_paths_to_endpoint] {
+    lappend ends [get_property $path startpoint]
+  }
+  foreach pin $ends {
+    if { [catch { set cell [get_cells -of_objects $pin] }] } {
+      continue
+    }
+    set clock_pin "[get_full_name $cell]/CLK"
+    if { [dict exists $clock_pins $clock_pin] } {
+      dict set found $clock_pin 1
+    }
+  }
+  return [dict keys $found]
+}
+set port_pins [port_registers]
+set early_registers {}
+foreach clock {core_clk cfg_clk} {
+  lassign [::clock_arrival::measure $clock] name latencies means
+  set mean [dict get $means slow]
+  set port_skew_limit [expr { max(0.05 * [get_property [get_clocks $clock] period], 30.0) }]
+  set counted 0
+  dict for {pin corners} $latencies {
+    set pin_name [sta::get_full_name $pin]
+    if { [lsearch -exact $port_pins $pin_name] < 0 } {
+      continue
+    }
+    incr counted
+    set offset [expr { ([dict get $corners slow] - $mean) * 1e12 }]
+    if { $offset < -0.75 * $port_skew_limit } {
+      utl::info FLW 762 [format "%s at %.1f ps from the mean of %s at SS; its clock is delayed." $pin_name $offset $clock]
+      lappend early_registers [regsub {/CLK$} $pin_name {}]
+    } elseif { $offset > 0.75 * $port_skew_limit } {
+      utl::warn FLW 763 [format "%s at +%.1f ps from the mean of %s at SS; no delay can advance it." $pin_name $offset $clock]
+    }
+  }
+  if { $counted == 0 } {
+    utl::error FLW 765 "No register of $clock on a port path; the constraints name no port delay."
+  }
+  utl::info FLW 764 [format "%d registers of %s on port paths, mean %.1f ps at SS." $counted $clock [expr { $mean * 1e12 }]]
+}
 set delay_index 0
-foreach name $late_registers {
-  set inst [$block findInst $name]
+set dbu [$block getDbUnitsPerMicron]
+foreach name $early_registers {
+  set inst [$block findInst [string map {"[" "\\[" "]" "\\]"} $name]]
   if { $inst == "NULL" } {
     utl::error FLW 750 "No register $name for a clock delay."
   }
   set clock_pin [$inst findITerm CLK]
   lassign [$inst getLocation] x y
-  set dbu [$block getDbUnitsPerMicron]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins "[$inst getName]/CLK"] \
     -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
     -buffer_name port_clock_delay_$delay_index -net_name port_clock_delay_net_$delay_index

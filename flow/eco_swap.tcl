@@ -17,6 +17,18 @@ set eco_setup_margin [expr { [info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_
 source [file join [file dirname [info script]] eco_extract.tcl]
 read_parasitics $swap_spef
 set_dont_use $::env(DONT_USE_CELLS)
+# The scan flop's SLVT view may replace its LVT view here. On the routed
+# layout of 501affa the two endpoints that missed setup at SS,
+# heap/level3_take_child[0] and [2] (-6.4 and -4.1 ps), had short paths on
+# both sides of the register, so a clock delay could not close them; the
+# SLVT view's shorter setup time and clock-to-output did: on that layout's
+# second-pass input, swaps that could take this view moved five launch
+# registers of heap/u_level4 and read +5.9 and +8.0 ps at the two
+# endpoints before routing (the flow's extraction); without it, that layout
+# read the misses above once routed. The flow's DONT_USE_CELLS keeps scan flops out of synthesis and
+# repair, which would add them in place of plain flops; a swap keeps the
+# cell a scan flop.
+unset_dont_use [get_lib_cells */SDFHx1_ASAP7_75t_SL]
 proc unwired_nets { } {
   set unwired 0
   foreach net [[ord::get_db_block] getNets] {
