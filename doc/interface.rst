@@ -480,8 +480,9 @@ While the core is in reset, STATUS.CORE_RESET reads 1 and a write that sets
 START or ABORT (with ``csr_wstrb[0]`` set) gets SLVERR and has no effect.
 Other writes, CONTROL writes without byte 0 among them, complete normally.
 The register side learns of the core reset from the core's synchronous reset
-flip-flop, which falls two ``core_clk`` edges after the port, and samples it
-at the next ``cfg_clk`` edge. A write of CONTROL that takes effect before that
+flip-flop, which falls at the second or third ``core_clk`` edge after the
+port (the third when the first synchronizer flip-flop resolves late), and
+samples it at the next ``cfg_clk`` edge. A write of CONTROL that takes effect before that
 edge can still get OKAY, and the core reset then drops it.
 
 A core reset cannot end packets. The row source and the result sink must be
