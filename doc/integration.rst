@@ -6,9 +6,9 @@ scan shift mode. These notes give what chip integration needs to place the
 block, connect it and time it. Its ports and registers are described in the
 interface note, and its floorplan and budgets in the specification.
 
-Figures are from routed 6 (flow of 658aad9 on the RTL of d0728ce), the
-layout that ``make signoff`` builds and that the sign-off run passed, unless
-a row says otherwise. Figures that rest on the fakeram models are estimates
+Figures are from routed 8 (flow of fc43a2b on the RTL of d0728ce), the
+layout that ``make signoff`` builds from an empty build folder and that the
+release run judged, unless a row says otherwise. Figures that rest on the fakeram models are estimates
 (Estimates, below).
 
 Outline
@@ -107,7 +107,7 @@ origin (k = 0 to 1,078), carries no shape of the block. These 1,079 tracks
 are the chip's, for routing over the block. In the block's database each is
 covered by an M7 obstruction 0.032 um wide, over the full height in the west
 part and up to y = 94.77 um in the leg, which keeps the block's routers off
-it. The rule report of routed 6 found 0 block shapes on
+it. The rule report of routed 8 found 0 block shapes on
 them. The block's own M7 wires, power straps and clock pins use the three
 tracks between each pair.
 
@@ -194,13 +194,13 @@ mean.
      - limit (ps)
      - port registers
    * - ``core_clk``
-     - 423.1, 304.1, 237.7
-     - 35.5, 26.0, 21.2
+     - 428.3, 308.5, 242.0
+     - 29.6, 22.3, 17.5
      - 46.9 (5% of the period)
-     - 796
+     - 800
    * - ``cfg_clk``
-     - 398.3, 291.1, 229.8
-     - 5.4, 3.6, 2.7
+     - 402.8, 294.2, 232.4
+     - 4.8, 3.2, 2.4
      - 93.8 (5% of the period)
      - 98
 
@@ -293,7 +293,8 @@ driven by a ``BUFx4_ASAP7_75t_R`` and every output with a load of 5 fF.
 ``scan_en`` is held at 0 in the functional mode and at 1 in shift, and
 sign-off does not time its switching. The flow times it like ``scan_in``,
 and there the test enables of the clock gates missed setup by 6 ps after the
-clock tree, so ``scan_en`` should change only at shift speed.
+clock tree and by 24 ps in the second post-route repair pass, so ``scan_en``
+should change only at shift speed.
 
 ``rows_tready`` and every ready and valid output of the register port are
 register outputs gated by the reset of their domain. They fall as soon as
@@ -303,7 +304,7 @@ reset.
 Power and IR drop
 -----------------
 
-Power is from the sign-off run of routed 6 on the bench's workload (the
+Power is from the sign-off run of routed 8 on the bench's workload (the
 sustained ingest run) at TT, 0.7 V, in the functional mode at the signed-off
 periods. The fakeram Liberty views carry power of their own, and the limits
 add a fixed power for each macro on top: 3 mW for each of the four
@@ -316,18 +317,18 @@ add a fixed power for each macro on top: 3 mW for each of the four
    * - figure
      - value
    * - total
-     - 67.8 mW
+     - 67.7 mW
    * - eight macros
      - 52.4 mW: 24.4 mW from their Liberty views at the workload's activity
        and the 28 mW that the limits add
    * - standard cells
-     - 15.3 mW, of which 5.1 mW in the clock network
+     - 15.2 mW, of which 5.1 mW in the clock network
    * - leakage
      - 1.1 mW, within the figures above
    * - static IR drop on VDD
      - 0.98% (6.89 mV), worst at the level 5 macro of bank 1 (267.1, 42.5 um)
    * - static IR drop on VSS
-     - 0.83% (5.79 mV), worst at the level 3 macro of bank 1 (132.2, 72.6 um)
+     - 0.83% (5.78 mV), worst at the level 3 macro of bank 1 (132.2, 72.6 um)
 
 The drop is computed with ideal supplies on the 12 VDD and 13 VSS stripes of
 M9, against a limit of 3% per rail. Drops of the levels add, so the chip's
@@ -344,7 +345,7 @@ The block has 16 chains, from ``scan_in[i]`` to ``scan_out[i]``, of 573 or
 pins are held high. In the functional mode ``scan_en`` must be tied to 0.
 The four reset synchronizer cells are the only flip-flops outside the
 chains. The fakeram macros are not covered by scan. The project's scan shift
-simulation shifted every chain of routed 6 with the expected content.
+simulation shifted every chain of routed 8 with the expected content.
 
 Hand-off views
 --------------

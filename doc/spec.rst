@@ -763,7 +763,8 @@ Placement, the clock trees and the repairs add 11,304 cells (10,448 buffers,
 793 inverters, most of them in the clock trees, and 65 tie cells, less 2
 removed), so routed 6 holds 67,925 placed cells. Routed 7, whose scan
 chains are regrouped by clock leaf after the tree, needs 4,748 fewer hold
-buffers in the tree stage and holds 62,953.
+buffers in the tree stage and holds 62,953. Routed 8, with the same
+routing and the repair of fc43a2b, holds 62,944.
 
 Latency and throughput
 ----------------------
@@ -915,7 +916,9 @@ Timing is closed against extracted parasitics. After detailed routing the
 flow extracts the routed design and repairs it in two passes, each with 5 ps
 of margin at the slow and fast corners. Each pass first swaps cells between
 threshold flavours of the same size, which keeps every wire, since the kit's
-L, SL and R views of a cell differ only in the implant layer. The first pass
+L, SL and R views of a cell differ only in the implant layer; the scan
+flip-flop may take its SLVT view there, though no other step may add a scan
+flip-flop. The first pass
 then repairs slew, setup and hold, and reroutes only the nets that it
 touched. The second pass starts from that routed result extracted again. It
 repairs each net whose slew is over the limit on its extracted wire: the
@@ -923,11 +926,14 @@ driver takes the smallest larger size of its own kind that brings every pin
 of the net to 90% of the limit, and a net that no size clears has its loads
 split by place among new buffers. It then delays the clock of each register
 that still misses setup by one buffer ahead of its clock pin where the
-register's own launch paths keep their slack, and repairs hold. The register that ends scan chain 10,
-``heap/u_level4/node[3].stored[45]``, launches ``scan_out[10]`` and sits on
-an early gated leaf, so it too gets one such buffer, which brings it within
-the port skew limit. These buffers hang below the leaf buffers, so they add
-no trunk.
+register's own launch paths keep their slack, and repairs hold. Before its
+repair, the first pass finds the registers on port paths by their paths,
+measures their clock latency at SS against the mean that the port budgets
+use, and gives one such buffer to each that leads the mean by more than
+three quarters of the port skew limit. In routed 8 that is
+``heap/u_level4/node[3].stored[21]``, which ends scan chain 11, launches
+``scan_out[11]`` and sits on an early gated leaf. These buffers hang below
+the leaf buffers, so they add no trunk.
 
 In the shift mode both clock ports run at 100 MHz in phase.
 
@@ -1234,7 +1240,7 @@ no share of the 3% goes to a lower level. It is measured from ideal supplies
 at the M9 pins, and the chip's own drop to those pins adds to it. Strap
 widths and pitches started from the kit's values and were set from the
 static IR analysis of the first placement, with the activity of the workload
-run. The drop measured on routed 6 is in the integration notes, Power and IR
+run. The drop measured on routed 8 is in the integration notes, Power and IR
 drop.
 
 Physical rules
@@ -1255,8 +1261,11 @@ Physical rules
 - SLVT is at most 32% of cells and LVT is free. Synthesis maps to LVT only,
   and timing repair swaps cells on failing paths to SLVT; the placement of
   d49ad0d had 0.9% SLVT cells and its clock tree stage 4.8%, routed 6 has
-  2.3% (1,544 of 67,852 cells counted by the own target check) and routed 7
-  2.4% (1,493 of 62,880).
+  2.3% (1,544 of 67,852 cells counted by the own target check), routed 7
+  2.4% (1,493 of 62,880) and routed 8 2.2% (1,411 of 62,871). From the
+  repair of fc43a2b on, the threshold swaps after routing may also give a
+  scan flip-flop its SLVT view (``SDFHx1_ASAP7_75t_SL``), which keeps its
+  pins and outline.
 
 Timing budget
 -------------
@@ -1421,7 +1430,7 @@ Sizes and margins
    * - flip-flops
      - 9,174
      - 9,170 scan flip-flops in 16 chains and the 4 synchronizer cells, in
-       the final database of routed 6. The heap holds 5,054 (Planned size)
+       the final database of routed 8. The heap holds 5,054 (Planned size)
        and the FIFO entries 2,688 (4 x 6 x 112).
    * - non-scan flip-flops
      - 4
@@ -1430,40 +1439,34 @@ Sizes and margins
 Known weaknesses
 ----------------
 
-These hold for routed 7 (flow of 501affa, RTL of d0728ce), which ends with
-SIGNOFF FAIL (slack, clocks, record). Figures are from its sign-off run
-unless stated. Routed 6 (flow of 658aad9) was the last layout with SIGNOFF
-PASS.
+These hold for routed 8 (flow of fc43a2b, RTL of d0728ce), the layout that
+``make signoff`` builds from an empty build folder. Figures are from its
+sign-off run unless stated.
 
-- Setup misses by 6.4 ps at SS on ``heap/level3_take_child[0]`` and by less
-  on ``heap/level3_take_child[2]``, both fed from level 4 registers
-  (``heap/u_level4/outcome_entry_first[0][1]`` to ``take_child[0]``). The
-  second repair pass left them without a clock delay, since the paths that
-  they launch would then miss by 12.1 and 2.6 ps (flow extraction). Six
-  registers of the same decision meet setup only through a BUFx2 ahead of
-  their clock pins, added by that pass; the flow extraction read before and
-  after each delay, and the slack of the register's own launch path after
-  it:
-
-  ======================================  ================  =========  ==========  ========
-  register                                buffer            before     after       launch
-  ======================================  ================  =========  ==========  ========
-  ``heap/level3_take_child[3]``           ``..._016318``    -4.8 ps    +10.6 ps    35.1 ps
-  ``heap/level3_take_child[1]``           ``..._116320``    -4.4 ps    +10.1 ps    7.2 ps
-  ``heap/valid4``                         ``..._216321``    -2.2 ps    +12.8 ps    176.6 ps
-  ``heap/level3_take_entry[3]``           ``..._316322``    +1.0 ps    +15.2 ps    63.6 ps
-  ``heap/level3_take_entry[2]``           ``..._416323``    +1.0 ps    +15.2 ps    22.1 ps
-  ``heap/level3_take_entry[1]``           ``..._516324``    +3.6 ps    +16.8 ps    11.4 ps
-  ======================================  ================  =========  ==========  ========
-
-  The buffers are named ``setup_clock_delay_*``. The paths into these
-  registers start at level 4 registers, and the paths out of them end at
-  level 3 and level 4 registers of the same decision.
-- Port skew misses at one register: ``heap/u_level4/node[3].stored[21]``,
-  the end of scan chain 11 after the regrouping by leaf, is clocked 51.2 ps
-  before the mean at SS (limit 46.9 ps). The first repair pass delays, by
-  name, only the register that ended a chain before
-  (``heap/u_level4/node[3].stored[45]``, ``port_clock_delay_016262``).
+- Setup is met by 5.1 ps at SS (``heap/u_level3/outcome_descend[0]`` to
+  ``heap/take_child1[1]``), the margin that the post-route repair keeps.
+  Routed 7 missed by 6.4 ps on ``heap/level3_take_child[0]`` and ``[2]``,
+  whose paths in and out were both short, so a clock delay could not close
+  them. The threshold swaps after routing now may give a scan flip-flop
+  its SLVT view, which has a shorter clock-to-output and setup time; 59
+  flip-flops of the heap's decision and entry registers have it in routed
+  8, and the second repair pass needed no clock delay for setup (six on
+  routed 7). No ``setup_clock_delay_*`` buffer is in routed 8.
+- Hold is met by 5.1 ps at FF and 5.4 ps at SS, the repair's margin, on
+  paths from a level 3 address register and from a level 5 macro output.
+- Port skew is met with one buffer: the first repair pass finds the
+  registers on port paths by their paths and measures their latency at SS
+  against the mean, and delays the clock of each that leads the mean by
+  more than three quarters of the limit. In routed 8 that is
+  ``heap/u_level4/node[3].stored[21]``, the end of scan chain 11
+  (``port_clock_delay_016262``, 51.2 ps ahead before it), which is then
+  29.6 ps ahead at SS against a limit of 46.9 ps. With the delay, the paths into it
+  keep +103.7 ps of setup (from ``heap/clear_busy``) and +13.1 ps of hold
+  (the scan link from ``node[3].stored[24]``), and the paths out of it
+  +174.3 ps of setup (to level 5 ``outcome_entry_first``) and +47.5 ps of
+  hold (to ``scan_out[11]``). These four figures are from the flow's
+  timer on routed 8 with sign-off's SS and FF parasitics, the worst of the
+  two corners.
 - Slew is met by 2.0 ps at SS (``heap/u_level3/bank[0].wide.u_sram/place10559/A`` at 318.0 ps). The
   slew step of the second repair pass acts only on nets over the limit, so
   pins just under it keep no margin. Its new buffers are timed with no wire
@@ -1472,11 +1475,14 @@ PASS.
 - The macros are clocked about 120 to 145 ps ahead of the registers, not the
   80 ps asked, because the leaf balancing after the chains raises the
   registers' mean (Clocking).
-- The rule report counts 206 clock trunk wire segments off M6 and M7
-  beyond the 1 um pin allowance (413 on routed 6). The trunks' own routing
-  run left 171, most through the pin windows of other trunks, which are
-  open to every trunk in that run, and the main routing moved 35 more.
-  Reserved-track shapes and missing padding read 0.
+- The requirement that clock trunks route only on M6 and M7 is not met:
+  the rule report counts 206 clock trunk wire segments off M6 and M7
+  beyond the 1 um pin allowance (routed 7 and 8 share their routing; 413
+  on routed 6). The trunks' own routing run left 171, most through the pin
+  windows of other trunks, which are open to every trunk in that run, and
+  the main routing moved 35 more. The item stands in ``signoff/pending``
+  with that figure; run record Clock trunks and scan order gives the three
+  attempts. Reserved-track shapes and missing padding read 0.
 - The clock tree stage adds 2,363 hold buffers, most on the scan links
   between clock leaves that remain after the regrouping (1,909 links).
 - Four mutants survive within the sign-off bars. Each changes one locator
@@ -1499,7 +1505,8 @@ PASS.
   locator would win, so the strict test is exact only below 2^48 rows. The
   wrap cases keep equal keys to a heap that never fills.
 - The flow SDC times ``scan_en`` against the functional clock, so the clock
-  gates' test enables miss setup there (-6 ps after the tree). Sign-off
+  gates' test enables miss setup there (-6 ps after the tree, -24 ps in
+  the second post-route repair pass of routed 8). Sign-off
   holds ``scan_en`` by case analysis in both modes and does not time them.
 - A flow stage restarts when its own scripts, the SDC or the RTL change. A
   change of OpenROAD-flow-scripts or of the kit is not seen, and needs

@@ -384,3 +384,23 @@ the repair of that stage.
      - 0 (trunks, detailed route and both repair routes); sign-off drc passed; rule report 206
      - 62,953 placed, 8,828
      - 13_trunks_and_scan_order.rst
+   * - repair trial
+     - d0728ce, 90cf628 repair (SLVT scan flops in the swaps, port register by measured latency) on routed 7's routing
+     - GDS, whole sign-off (only the two stale pending rows failed), own checks
+     - +5.1 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 (both repair routes); sign-off drc passed; rule report 206
+     - 62,944 placed, 8,827
+     - 14_repair_and_release.rst
+   * - routed 8
+     - d0728ce, fc43a2b flow, ``make signoff`` from an empty build
+     - GDS, whole sign-off (SIGNOFF PASS, 29 passed), own checks (rule report 206)
+     - +5.1 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 (trunks, detailed route and both repair routes); sign-off drc passed; rule report 206
+     - 62,944 placed, 8,827
+     - 14_repair_and_release.rst

@@ -14,27 +14,24 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 
 ## Status
 
-Routed 7 is the layout that `make signoff` built from an empty build folder
-on a clean clone of 501affa, in one invocation (2 h 55 min, RTL frozen at
-d0728ce). Its flow routes the clock trunks first and alone, and regroups the
-scan chains by clock leaf after the tree. The block is not signed off:
-`signoff` ends SIGNOFF FAIL with 26 checks passed and three failed.
+Routed 8 is the layout that `make signoff` built from an empty build folder
+on a clean clone of fc43a2b, in one invocation (3 h 13 min, RTL frozen at
+d0728ce). Its routing is that of routed 7; its post-route repair gives scan
+flip-flops their SLVT view where setup needs it and delays the clock of the
+port register that leads the mean, found by measurement.
+`signoff` ends SIGNOFF PASS with 29 checks passed, `lock` included.
 
-- slack: setup -6.4 ps at SS on two level 3 decision registers
-  (`heap/level3_take_child[0]` and `[2]`); TT and FF meet.
-- clocks: port skew 51.2 ps against 46.9 at one register, the new end of
-  scan chain 11, whose clock the repair does not delay.
-- record: the cell area fell by 5.3% against `runs/signoff.csv`.
+Release 1.0 is fc43a2b: `signoff run --release` on routed 8 ended SIGNOFF
+PASS with 29 checks passed; the trunk rule of the rule report is still
+open (below).
 
-A `signoff run --record` on routed 7 with the bench of 0cbdbb2 ended SIGNOFF
-FAIL on slack and clocks alone (26 passed) and renewed `runs/signoff.csv`.
-`make handoff` built all 13 hand-off views from routed 7 in 3 min 50 s.
-
-The own checks pass except the rule report, which counts 206 clock trunk
-segments off M6 and M7 (413 on routed 6). Routed 6 (658aad9) remains the
-last layout with SIGNOFF PASS. Run record *Clock trunks and scan order*
-gives the trials and the build, and the specification's section *Known
-weaknesses* lists what is met with little margin or not tested.
+`signoff` signs the block off, but the block does not yet meet every
+requirement: every own check passes but the rule report, which counts 206 clock trunk wire segments off M6 and M7 beyond the pin
+allowance (413 on routed 6), against a requirement of none. It stands in
+`signoff/pending` with its cause; run record *Clock trunks and scan order*
+gives three attempts. Run record *Setup and port skew in the post-route
+repair, and release 1.0* gives this build, and the specification's section
+*Known weaknesses* lists what is met with little margin or not tested.
 
 The RTL is frozen at d0728ce: `rtl/`, `design.json` and `constraints/` are
 unchanged since then, and an RTL change needs a reason from a report, a
@@ -42,54 +39,69 @@ review or a failing test.
 
 ## Targets
 
-Each figure names its run and the commit whose flow made it. Routed 7 is
-the clean build of 501affa above; its sign-off figures are from the
-`signoff` run that `make signoff` made there. The bench figures are from a
-`signoff run --record` on the same layout with the bench of the commit that
-carries this README. Figures marked (est.) rest on the typical-only fakeram
-views and are estimates.
+Each figure names its run and the commit whose flow made it. Routed 8 is
+the clean build of fc43a2b above, and its sign-off figures are from the
+`signoff` run that `make signoff` made there; its stages up to the filled
+routing are the same as routed 7's (501affa), so the placement, tree and
+global-route rows name routed 7. Figures marked (est.) rest on the
+typical-only fakeram views and are estimates.
 
 | target | goal | measured | state |
 |---|---|---|---|
 | `core_clk` setup at SS, placed | WNS no worse than -47 ps | -2.71 ps (TNS -0.03 ns) (est.); routed 7, 501affa | met |
-| setup and hold after the clock tree | 0 ps | setup -3.78 ps (TNS -0.03 ns) at SS, hold +8.05 ps at FF, 2,363 hold buffers (7,111 on routed 6) (est.); routed 7, 501affa | open |
-| setup and hold at global route | 0 ps | setup -1.70 ps (TNS -0.006 ns), hold +9.26 ps, 114 hold buffers (est.); routed 7, 501affa | open |
-| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup -6.4 ps at SS (2 endpoints, TNS -10.5 ps), +125.1 ps at TT, +174.2 ps at FF (func); hold +5.4 ps at SS, +14.1 ps at TT, +5.0 ps at FF (est.); routed 7, 501affa | open |
-| slew (`signoff` electrical) | at most 320 ps | 0 pins over; worst 318.0 ps at SS, 287.5 at TT, 305.4 at FF, both modes; routed 7, 501affa | met |
-| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 51.2 ps at one register (SS); clock slew 37.9 ps; routed 7, 501affa | open |
-| detailed routing | no violation | trunks alone 0 violations; main route 0 violations in 35.5 min at 10 threads; both repair routes 0; 641.7 mm of wire, 775,940 vias (`signoff`); routed 7, 501affa | met |
-| placement, macros, grid, routing, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers); routed 7, 501affa | met |
-| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | passed; routed 7, 501affa | met |
-| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.9 mV) on VDD, 0.83% on VSS (est.); routed 7, 501affa | met |
-| power (`signoff` power) | recorded | 67.7 mW on the bench workload, 52.4 mW of it in the macros (est.); routed 7, 501affa | |
-| ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s; routed 7, RTL of d0728ce | met |
-| boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles | 5 cycles; routed 7, RTL of d0728ce | met |
-| drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles; routed 7, RTL of d0728ce | met |
-| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim 22 of 22 items; routed 7, 501affa | met |
+| setup and hold after the clock tree | 0 ps | setup -3.78 ps (TNS -0.03 ns) at SS, hold +8.05 ps at FF, 2,363 hold buffers (7,111 on routed 6) (est.); routed 7, 501affa | open at this stage; met after routing |
+| setup and hold at global route | 0 ps | setup -1.70 ps (TNS -0.006 ns), hold +9.26 ps, 114 hold buffers (est.); routed 7, 501affa | open at this stage; met after routing |
+| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup +5.1 ps at SS, +125.3 ps at TT, +174.5 ps at FF (func); hold +5.4 ps at SS, +14.1 ps at TT, +5.1 ps at FF (est.); routed 8, fc43a2b | met |
+| slew (`signoff` electrical) | at most 320 ps | 0 pins over; worst 318.0 ps at SS, 287.5 at TT, 305.4 at FF, both modes; routed 8, fc43a2b | met |
+| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 29.6 ps at SS, 22.3 at TT, 17.5 at FF; clock slew 37.9 ps; routed 8, fc43a2b | met |
+| detailed routing | no violation | trunks alone 0 violations; main route 0 violations; both repair routes 0; 641.8 mm of wire, 775,785 vias (`signoff`); routed 8, fc43a2b | met |
+| placement, macros, grid, routing, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers); routed 8, fc43a2b | met |
+| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | passed; routed 8, fc43a2b | met |
+| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.89 mV) on VDD, 0.83% on VSS (est.); routed 8, fc43a2b | met |
+| power (`signoff` power) | recorded | 67.7 mW on the bench workload, 52.4 mW of it in the macros (est.); routed 8, fc43a2b | |
+| ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s; routed 8, RTL of d0728ce | met |
+| boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles | 5 cycles; routed 8, RTL of d0728ce | met |
+| drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles; routed 8, RTL of d0728ce | met |
+| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim 22 of 22 items; routed 8, fc43a2b | met |
 | preload bench (`make preload`) | passes | passes; on signoff's mutant model it catches the four locator mutants that signoff counts as survivors; CI run of 0cbdbb2 | met |
-| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258); routed 7, 501affa | met |
-| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20; routed 7, 501affa | met |
-| cells, synthesized | estimate about 50,000; limit 100,000 | 56,621 at `FIFO_DEPTH` 6, the floor of the ingest credit (51,391 as the size check counts, without buffers and ties); 62,953 placed after the tree and repairs (67,925 on routed 6); routed 7, synthesized at 501affa | estimate corrected: 13% over it, 2.8% as the size check counts (specification, *Planned size*); under the limit |
-| die area | at most 47,627 um2 | 47,626.6 um2, the bounding box; routed 7, 501affa (`lock` passed beside the locked limits) | met |
-| SLVT share | at most 32% of cells | 2.4% (1,493 of 62,880 cells); routed 7, 501affa | met |
-| starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 53.6% routed; routed 7, 501affa | met |
-| scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted; routed 7, 501affa | met |
-| four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist; routed 7, 501affa | met |
-| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 206 trunk segments, 0, 0 (413 on routed 6); routed 7, 501affa | open |
-| `signoff run` whole | SIGNOFF PASS | SIGNOFF FAIL: 26 passed; slack, clocks and record failed; `lock` passed; routed 7, 501affa | open |
+| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258); routed 8, fc43a2b | met |
+| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20; routed 8, fc43a2b | met |
+| cells, synthesized | estimate about 50,000; limit 100,000 | 56,621 at `FIFO_DEPTH` 6, the floor of the ingest credit (51,391 as the size check counts, without buffers and ties); 62,944 placed after the tree and repairs (67,925 on routed 6); routed 8, fc43a2b | estimate corrected: 13% over it, 2.8% as the size check counts (specification, *Planned size*); under the limit |
+| die area | at most 47,627 um2 | 47,626.6 um2, the bounding box; routed 8, fc43a2b (`lock` passed beside the locked limits) | met |
+| SLVT share | at most 32% of cells | 2.2% (1,411 of 62,871 cells, 59 of them scan flip-flops); routed 8, fc43a2b | met |
+| starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 53.6% routed; routed 8, fc43a2b | met |
+| scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted; routed 8, fc43a2b | met |
+| four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist; routed 8, fc43a2b | met |
+| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 206 trunk segments, 0, 0 (413 on routed 6); routed 8, fc43a2b | open |
+| `signoff run` whole | SIGNOFF PASS | SIGNOFF PASS: 29 passed, `lock` included; routed 8, fc43a2b | met |
 
 ## Closed and open
 
-Closed on routed 7: every `signoff` check but slack, clocks and record, the
-bench goals, coverage, mutants, the preload bench, and the own checks of
-scan shift, the four-state runs and the targets that `signoff` does not
-measure. `make handoff` builds every hand-off view from the final database.
+Closed on routed 8: every `signoff` check, the bench goals, coverage,
+mutants, the preload bench, and the own checks of scan shift, the
+four-state runs and the targets that `signoff` does not measure.
+`make handoff` builds every hand-off view from the final database.
 
-Open, each with its figure in `signoff/pending`: setup at SS on two level 3
-decision registers, the port skew at the new end of scan chain 11, and the
-rule report's trunk segments. No bench item is pending, so there is no
-`tb/pending`. What is weak but met, and what is not simulated, is in the
-specification's section *Known weaknesses*.
+Open: the rule report's 206 clock trunk segments off M6 and M7, in
+`signoff/pending` with its figure. No bench item is pending, so there is
+no `tb/pending`. What is weak but met, and what is not simulated, is in
+the specification's section *Known weaknesses*.
+
+## Release 1.0
+
+Release 1.0 is commit fc43a2b (RTL of d0728ce). On a clean clone of it,
+`make signoff` from an empty build folder built routed 8 and ended SIGNOFF
+PASS (29 passed, `lock` included) with every own check passing but the
+rule report. In the project checkout beside the locked limits, `make
+handoff` built all 13 hand-off views from it, and `signoff run --release`
+ended `SIGNOFF PASS kayes_topn: 29 passed` (47 min 45 s); a separate
+`signoff run --record` renewed `runs/signoff.csv`. Run record *Setup and
+port skew in the post-route repair, and release 1.0* gives the commands,
+times and verdict lines.
+
+Open at the release: the clock trunks are not yet only on M6 and M7 (206
+segments off them, against none). `signoff` does not judge that rule; the
+project's rule report does, and the item stands in `signoff/pending`.
 
 ## Layout of the repository
 
