@@ -25,9 +25,10 @@ Release 1.0 is fc43a2b: `signoff run --release` on routed 8 ended SIGNOFF
 PASS with 29 checks passed; the trunk rule of the rule report is still
 open (below).
 
-`signoff` signs the block off, but the block does not yet meet every
-requirement: every own check passes but the rule report, which counts 206 clock trunk wire segments off M6 and M7 beyond the pin
-allowance (413 on routed 6), against a requirement of none. It stands in
+The block is not signed off against all its requirements: `signoff`
+passes, and every own check passes but the rule report, which counts 206
+clock trunk wire segments off M6 and M7 beyond the pin allowance (413 on
+routed 6), against a requirement of none. It stands in
 `signoff/pending` with its cause; run record *Clock trunks and scan order*
 gives three attempts. Run record *Setup and port skew in the post-route
 repair, and release 1.0* gives this build, and the specification's section
