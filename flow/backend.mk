@@ -22,8 +22,8 @@ BACKEND_RUN = $(ORFS_BACKEND) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" run
 BACKEND_CTS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/config_backend.mk $(FLOW_SDC) \
 	$(addprefix $(FLOW_ROOT)/flow/,cts.tcl post_cts.tcl sram_clocks.tcl scan_order.tcl padding.tcl)
 BACKEND_GRT = $(addprefix $(FLOW_ROOT)/flow/,route.tcl routing_layers.tcl clock_leaves.tcl port_buffers.tcl global_routed.tcl reserved_check.tcl)
-BACKEND_TRUNKS = $(addprefix $(FLOW_ROOT)/flow/,trunk_route.tcl reserved_check.tcl)
-BACKEND_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,detail_route.tcl reserved_check.tcl)
+BACKEND_TRUNKS = $(addprefix $(FLOW_ROOT)/flow/,trunk_route.tcl trunk_pass.tcl trunk_hold.tcl reserved_check.tcl)
+BACKEND_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,detail_route.tcl trunk_hold.tcl reserved_check.tcl)
 BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco_parasitics.tcl eco_swap.tcl eco.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
 BACKEND_ECO_SKEW = $(addprefix $(FLOW_ROOT)/flow/,eco_swap.tcl eco_skew.tcl eco_slew.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
 BACKEND_ECO_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl eco_extract.tcl reserved_check.tcl)
@@ -60,9 +60,19 @@ $(BACKEND_RESULTS)/4_cts.odb: $(BACKEND_RESULTS)/3_place.odb $(BACKEND_STAMPS)/c
 $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_STAMPS)/grt.sha256
 	$(ORFS_BACKEND) do-5_1_grt
 
-# The clock trunks are routed alone first, then everything else.
+# The clock trunks are routed alone first, then the offenders again in
+# passes of their own (each pass an OpenROAD session, since the router reads
+# the design once a session), then everything else. A pass with nothing to
+# route copies its input.
+TRUNK_PASSES = 2 3 4 5 6 7 8 9 10 11 12
 $(BACKEND_RESULTS)/5_2_trunks.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_STAMPS)/trunks.sha256
-	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks
+	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks_1
+	set -e; for pass in $(TRUNK_PASSES); do \
+	  $(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_pass.tcl RUN_LOG_NAME_STEM=5_2_trunks_$$pass \
+	    TRUNK_PASS=$$pass TRUNK_PASS_IN=5_2_trunks_$$((pass - 1)).odb \
+	    TRUNK_PASS_OUT=$(BACKEND_RESULTS)/5_2_trunks_$$pass.odb TRUNK_ZONE=1 TRUNK_REACH=0.9; \
+	done
+	cp $(BACKEND_RESULTS)/5_2_trunks_$(lastword $(TRUNK_PASSES)).odb $@
 
 $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_2_trunks.odb $(BACKEND_STAMPS)/route.sha256
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route

@@ -12,8 +12,10 @@
 # 0.5 um of their pins. The other nets leave their pins for this run and go
 # back after it, and the obstructions go. At 0.8 um the windows of one net's
 # neighbouring pins merged and let shortcuts through, and at 0.4 um the
-# router kept 24 violations after 20 iterations. flow/detail_route.tcl then
-# keeps the trunks' wires and routes the rest.
+# router kept 24 violations after 20 iterations. flow/trunk_pass.tcl then
+# routes again, a few apart at a time, the trunks that still leave M6 and M7
+# (through other trunks' windows, mostly), and flow/detail_route.tcl holds
+# the trunks' wires and routes the rest. Writes 5_2_trunks_1.odb.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
 source [file join [file dirname [info script]] reserved_check.tcl]
@@ -138,4 +140,4 @@ if { $violations > 0 } {
   utl::warn FLW 761 "$violations routing violations after the trunk run, left to the main routing."
 }
 utl::info FLW 762 "Trunks routed, other pins back on their nets."
-orfs_write_db $::env(RESULTS_DIR)/5_2_trunks.odb
+orfs_write_db $::env(RESULTS_DIR)/5_2_trunks_1.odb
