@@ -64,13 +64,13 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_STAMPS)/g
 # passes of their own (each pass an OpenROAD session, since the router reads
 # the design once a session), then everything else. A pass with nothing to
 # route copies its input.
-TRUNK_PASSES = 2 3 4 5 6 7 8 9 10 11 12
+TRUNK_PASSES = 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
 $(BACKEND_RESULTS)/5_2_trunks.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_STAMPS)/trunks.sha256
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks_1
 	set -e; for pass in $(TRUNK_PASSES); do \
 	  $(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_pass.tcl RUN_LOG_NAME_STEM=5_2_trunks_$$pass \
 	    TRUNK_PASS=$$pass TRUNK_PASS_IN=5_2_trunks_$$((pass - 1)).odb \
-	    TRUNK_PASS_OUT=$(BACKEND_RESULTS)/5_2_trunks_$$pass.odb TRUNK_ZONE=1 TRUNK_REACH=0.9; \
+	    TRUNK_PASS_OUT=$(BACKEND_RESULTS)/5_2_trunks_$$pass.odb TRUNK_ZONE=0 TRUNK_REACH=0.9; \
 	done
 	cp $(BACKEND_RESULTS)/5_2_trunks_$(lastword $(TRUNK_PASSES)).odb $@
 
