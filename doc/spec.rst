@@ -1248,10 +1248,14 @@ Physical rules
 
 - Signals use M1 to M7, and M8 and M9 carry only power.
 - Clock trunks route only on M6 and M7 apart from via stacks and pin stubs.
-  The detailed router has no layer range for a net, so the trunks are
-  routed first and alone, with M2 to M5 obstructed outside windows of
-  0.5 um around their pins, and the main detailed routing keeps their
-  wires (run record *Clock trunks and scan order*).
+  The detailed router has no layer range for a net and moves routed wires,
+  so the trunks are routed first and alone, with M2 to M5 obstructed
+  outside windows of 0.5 um around their pins. The trunks that still leave
+  M6 and M7 are routed again in later passes, a few apart at a time, with
+  only their own pins' windows open and every other trunk held as fixed
+  special wiring, and the main detailed routing holds every trunk the same
+  way (run records *Clock trunks and scan order* and *Clock trunks in
+  passes, held through the main routing*).
 - Scan flip-flops and cells with four or more inputs get one site of
   placement padding on each side. The masters are found by a query of the
   libraries.
@@ -1439,9 +1443,38 @@ Sizes and margins
 Known weaknesses
 ----------------
 
-These hold for routed 8 (flow of fc43a2b, RTL of d0728ce), the layout that
-``make signoff`` builds from an empty build folder. Figures are from its
-sign-off run unless stated.
+Routed 9 (flow of 23fdd47, RTL of d0728ce) is the layout that ``make
+signoff`` builds from an empty build folder; routed 8 (fc43a2b) is release
+1.0. The first two items hold for routed 9; the rest were read on routed 8
+and name it, with routed 9's figure where its sign-off run gives one.
+
+- Setup misses on routed 9 by 2.05 ps at SS on 2 endpoints (TNS -2.9 ps),
+  ``heap/level3_take_child[0]`` from
+  ``heap/u_level4/outcome_entry_first[0][3]``. The second repair pass found
+  it at -2.2 ps and gave it no clock delay, since its own launch path would
+  fall to -4.4 ps (FLW-0754), and the threshold swaps left both flip-flops
+  LVT. It delayed the clocks of six other registers to meet setup:
+  ``setup_clock_delay_016328`` (``heap/level3_take_child[3]``), ``_116329``
+  (``[2]``), ``_216330`` (``[1]``), ``_316331`` (``heap/valid4``),
+  ``_416332`` (``heap/level3_take_entry[3]``) and ``_516333``
+  (``level3_take_entry[2]``), each from -0.1 to +4.9 ps to +14.7 to +19.2
+  ps of setup with its launch paths at +2.2 to +165.3 ps, by the flow's
+  timer in that pass (run record *Clock trunks in passes, held through the
+  main routing*). Sign-off's paths on both sides of these six were not
+  read for routed 9. The miss stands in ``signoff/pending``.
+- The requirement that clock trunks route only on M6 and M7 is not met: the
+  rule report counts 11 clock trunk wire segments off M6 and M7 beyond the
+  1 um pin allowance on routed 9 (206 on routed 8, 413 on routed 6). The
+  trunk passes and the main routing leave none; the routing after the
+  first post-route repair pass reads the trunks as routed signal nets and
+  moved seven of them. The trunk passes of routed 9 needed 18 of the 19
+  later passes that the flow allows (the last with work was pass 19), so
+  a layout whose trunks need more leaves the rest to the rule report. The
+  item stands in ``signoff/pending``. Reserved-track shapes and missing
+  padding read 0.
+
+The items below were read on routed 8 (flow of fc43a2b), from its sign-off
+run unless stated.
 
 - Setup is met by 5.1 ps at SS (``heap/u_level3/outcome_descend[0]`` to
   ``heap/take_child1[1]``), the margin that the post-route repair keeps.
@@ -1475,14 +1508,6 @@ sign-off run unless stated.
 - The macros are clocked about 120 to 145 ps ahead of the registers, not the
   80 ps asked, because the leaf balancing after the chains raises the
   registers' mean (Clocking).
-- The requirement that clock trunks route only on M6 and M7 is not met:
-  the rule report counts 206 clock trunk wire segments off M6 and M7
-  beyond the 1 um pin allowance (routed 7 and 8 share their routing; 413
-  on routed 6). The trunks' own routing run left 171, most through the pin
-  windows of other trunks, which are open to every trunk in that run, and
-  the main routing moved 35 more. The item stands in ``signoff/pending``
-  with that figure; run record Clock trunks and scan order gives the three
-  attempts. Reserved-track shapes and missing padding read 0.
 - The clock tree stage adds 2,363 hold buffers, most on the scan links
   between clock leaves that remain after the regrouping (1,909 links).
 - Four mutants survive within the sign-off bars. Each changes one locator

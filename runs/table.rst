@@ -404,3 +404,13 @@ the repair of that stage.
      - 0 (trunks, detailed route and both repair routes); sign-off drc passed; rule report 206
      - 62,944 placed, 8,827
      - 14_repair_and_release.rst
+   * - routed 9
+     - d0728ce, 23fdd47 flow (trunk passes, trunks held in the main routing), ``make signoff`` from an empty build
+     - GDS, whole sign-off (SIGNOFF FAIL, 28 passed: slack), own checks (rule report 11)
+     - -2.05 (sign-off, SS)
+     - -0.003
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 (trunk passes, detailed route and both repair routes); sign-off drc passed; rule report 0 after the main route, 11 final
+     - 62,968 placed, 8,830
+     - 15_trunk_passes.rst

@@ -14,25 +14,27 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 
 ## Status
 
-Routed 8 is the layout that `make signoff` built from an empty build folder
-on a clean clone of fc43a2b, in one invocation (3 h 13 min, RTL frozen at
-d0728ce). Its routing is that of routed 7; its post-route repair gives scan
-flip-flops their SLVT view where setup needs it and delays the clock of the
-port register that leads the mean, found by measurement.
-`signoff` ends SIGNOFF PASS with 29 checks passed, `lock` included.
+Routed 9 is the layout that `make signoff` built from an empty build folder
+on a clean clone of 23fdd47, in one invocation (4 h 01 min, RTL frozen at
+d0728ce).
+Its clock trunks are routed in passes: all at once first, then the
+offenders again a few apart at a time, with every other trunk held as
+fixed special wiring, and the main routing holds them all. The trunk
+passes and the main routing leave no trunk segment off M6 and M7, but the
+routing after the first post-route repair pass moved seven trunks, and the
+rule report reads 11, 0, 0 on the final database (206 on routed 8).
+`signoff` ends SIGNOFF FAIL with 28 checks passed: setup misses by 2.05 ps
+at SS on `heap/level3_take_child[0]`, which routed 8 met by 5.1 ps.
+Both misses stand in `signoff/pending` with their causes; run record
+*Clock trunks in passes, held through the main routing* gives the build.
 
-Release 1.0 is fc43a2b: `signoff run --release` on routed 8 ended SIGNOFF
-PASS with 29 checks passed; the trunk rule of the rule report is still
-open (below).
+Release 1.0 is fc43a2b (routed 8): `signoff run --release` on it ended
+SIGNOFF PASS with 29 checks passed, with the rule report at 206 (below).
 
-The block is not signed off against all its requirements: `signoff`
-passes, and every own check passes but the rule report, which counts 206
-clock trunk wire segments off M6 and M7 beyond the pin allowance (413 on
-routed 6), against a requirement of none. It stands in
-`signoff/pending` with its cause; run record *Clock trunks and scan order*
-gives three attempts. Run record *Setup and port skew in the post-route
-repair, and release 1.0* gives this build, and the specification's section
-*Known weaknesses* lists what is met with little margin or not tested.
+The block is not signed off against all its requirements: on routed 9,
+setup at SS and the trunk rule are open; on routed 8, the trunk rule is.
+The specification's section *Known weaknesses* lists what is met with
+little margin or not tested.
 
 The RTL is frozen at d0728ce: `rtl/`, `design.json` and `constraints/` are
 unchanged since then, and an RTL change needs a reason from a report, a
@@ -40,11 +42,11 @@ review or a failing test.
 
 ## Targets
 
-Each figure names its run and the commit whose flow made it. Routed 8 is
-the clean build of fc43a2b above, and its sign-off figures are from the
-`signoff` run that `make signoff` made there; its stages up to the filled
-routing are the same as routed 7's (501affa), so the placement, tree and
-global-route rows name routed 7. Figures marked (est.) rest on the
+Each figure names its run and the commit whose flow made it. Routed 9 is
+the clean build of 23fdd47 above, and its sign-off figures are from the
+`signoff` run that `make signoff` made there; routed 8 is that of fc43a2b
+(release 1.0). Their stages up to global routing are the same as routed
+7's (501affa), so the placement, tree and global-route rows name routed 7. Figures marked (est.) rest on the
 typical-only fakeram views and are estimates.
 
 | target | goal | measured | state |
@@ -52,41 +54,44 @@ typical-only fakeram views and are estimates.
 | `core_clk` setup at SS, placed | WNS no worse than -47 ps | -2.71 ps (TNS -0.03 ns) (est.); routed 7, 501affa | met |
 | setup and hold after the clock tree | 0 ps | setup -3.78 ps (TNS -0.03 ns) at SS, hold +8.05 ps at FF, 2,363 hold buffers (7,111 on routed 6) (est.); routed 7, 501affa | open at this stage; met after routing |
 | setup and hold at global route | 0 ps | setup -1.70 ps (TNS -0.006 ns), hold +9.26 ps, 114 hold buffers (est.); routed 7, 501affa | open at this stage; met after routing |
-| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup +5.1 ps at SS, +125.3 ps at TT, +174.5 ps at FF (func); hold +5.4 ps at SS, +14.1 ps at TT, +5.1 ps at FF (est.); routed 8, fc43a2b | met |
-| slew (`signoff` electrical) | at most 320 ps | 0 pins over; worst 318.0 ps at SS, 287.5 at TT, 305.4 at FF, both modes; routed 8, fc43a2b | met |
-| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 29.6 ps at SS, 22.3 at TT, 17.5 at FF; clock slew 37.9 ps; routed 8, fc43a2b | met |
-| detailed routing | no violation | trunks alone 0 violations; main route 0 violations; both repair routes 0; 641.8 mm of wire, 775,785 vias (`signoff`); routed 8, fc43a2b | met |
-| placement, macros, grid, routing, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers); routed 8, fc43a2b | met |
-| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | passed; routed 8, fc43a2b | met |
-| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.89 mV) on VDD, 0.83% on VSS (est.); routed 8, fc43a2b | met |
-| power (`signoff` power) | recorded | 67.7 mW on the bench workload, 52.4 mW of it in the macros (est.); routed 8, fc43a2b | |
-| ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s; routed 8, RTL of d0728ce | met |
-| boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles | 5 cycles; routed 8, RTL of d0728ce | met |
-| drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles; routed 8, RTL of d0728ce | met |
-| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim 22 of 22 items; routed 8, fc43a2b | met |
+| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup -2.05 ps at SS (2 endpoints, TNS -2.9 ps, `heap/level3_take_child[0]`), +126.7 ps at TT, +177.5 ps at FF (func); hold +5.2 ps at SS, +11.1 ps at TT, +5.2 ps at FF (est.); routed 9, 23fdd47. Routed 8 (fc43a2b): setup +5.1 ps at SS, hold +5.1 ps at FF | open on routed 9 (pending); met on routed 8 |
+| slew (`signoff` electrical) | at most 320 ps | 0 pins over; worst 318.6 ps at SS, 291.4 at TT, 306.7 at FF, both modes; routed 9, 23fdd47 | met |
+| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 30.0 ps at SS, 22.7 at TT, 18.1 at FF; clock slew 37.4 ps; routed 9, 23fdd47 | met |
+| detailed routing | no violation | trunk passes 0 violations at the end (20 passes); main route 0 violations; both repair routes 0; 644.8 mm of wire, 815,611 vias (`signoff`); routed 9, 23fdd47 | met |
+| placement, macros, grid, routing, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers); routed 9, 23fdd47 | met |
+| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | passed; routed 9, 23fdd47 | met |
+| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.89 mV) on VDD, 0.83% on VSS (est.); routed 9, 23fdd47 | met |
+| power (`signoff` power) | recorded | 67.7 mW on the bench workload, 52.4 mW of it in the macros (est.); routed 9, 23fdd47 | |
+| ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s; routed 9, RTL of d0728ce | met |
+| boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles | 5 cycles; routed 9, RTL of d0728ce | met |
+| drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles; routed 9, RTL of d0728ce | met |
+| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim 22 of 22 items; routed 9, 23fdd47 | met |
 | preload bench (`make preload`) | passes | passes; on signoff's mutant model it catches the four locator mutants that signoff counts as survivors; CI run of 0cbdbb2 | met |
-| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258); routed 8, fc43a2b | met |
-| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20; routed 8, fc43a2b | met |
-| cells, synthesized | estimate about 50,000; limit 100,000 | 56,621 at `FIFO_DEPTH` 6, the floor of the ingest credit (51,391 as the size check counts, without buffers and ties); 62,944 placed after the tree and repairs (67,925 on routed 6); routed 8, fc43a2b | estimate corrected: 13% over it, 2.8% as the size check counts (specification, *Planned size*); under the limit |
-| die area | at most 47,627 um2 | 47,626.6 um2, the bounding box; routed 8, fc43a2b (`lock` passed beside the locked limits) | met |
-| SLVT share | at most 32% of cells | 2.2% (1,411 of 62,871 cells, 59 of them scan flip-flops); routed 8, fc43a2b | met |
-| starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 53.6% routed; routed 8, fc43a2b | met |
-| scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted; routed 8, fc43a2b | met |
-| four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist; routed 8, fc43a2b | met |
-| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 206 trunk segments, 0, 0 (413 on routed 6); routed 8, fc43a2b | open |
-| `signoff run` whole | SIGNOFF PASS | SIGNOFF PASS: 29 passed, `lock` included; routed 8, fc43a2b | met |
+| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258); routed 9, 23fdd47 | met |
+| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20; routed 9, 23fdd47 | met |
+| cells, synthesized | estimate about 50,000; limit 100,000 | 56,621 at `FIFO_DEPTH` 6, the floor of the ingest credit (51,391 as the size check counts, without buffers and ties); 62,968 placed after the tree and repairs (62,944 on routed 8, 67,925 on routed 6); routed 9, 23fdd47 | estimate corrected: 13% over it, 2.8% as the size check counts (specification, *Planned size*); under the limit |
+| die area | at most 47,627 um2 | 47,626.6 um2, the bounding box; routed 9, 23fdd47 (`lock` passed beside the locked limits) | met |
+| SLVT share | at most 32% of cells | 2.4% (1,497 of 62,895 cells); routed 9, 23fdd47 | met |
+| starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 53.6% routed; routed 9, 23fdd47 | met |
+| scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted; routed 9, 23fdd47 | met |
+| four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist; routed 9, 23fdd47 | met |
+| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 11 trunk segments, 0, 0 (0 after the main routing; 206 on routed 8, 413 on routed 6); routed 9, 23fdd47 | open (pending) |
+| `signoff run` whole | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `lock` included; slack failed (setup at SS, pending); routed 9, 23fdd47. SIGNOFF PASS with 29 on routed 8, fc43a2b | open on routed 9; met on routed 8 |
 
 ## Closed and open
 
-Closed on routed 8: every `signoff` check, the bench goals, coverage,
-mutants, the preload bench, and the own checks of scan shift, the
-four-state runs and the targets that `signoff` does not measure.
-`make handoff` builds every hand-off view from the final database.
+Closed on routed 9: every `signoff` check but slack, the bench goals,
+coverage, mutants, the preload bench, and the own checks of scan shift,
+the four-state runs and the targets that `signoff` does not measure. Closed on routed 8 (release
+1.0): every `signoff` check. `make handoff` builds every hand-off view
+from the final database; its views of record are routed 8's.
 
-Open: the rule report's 206 clock trunk segments off M6 and M7, in
-`signoff/pending` with its figure. No bench item is pending, so there is
-no `tb/pending`. What is weak but met, and what is not simulated, is in
-the specification's section *Known weaknesses*.
+Open, both in `signoff/pending` with figure and cause: setup at SS on
+routed 9 (-2.05 ps at `heap/level3_take_child[0]`), and the rule report's
+clock trunk segments off M6 and M7 (11 on routed 9, moved by the routing
+after the first post-route repair pass; 206 on routed 8). No bench item
+is pending, so there is no `tb/pending`. What is weak but met, and what
+is not simulated, is in the specification's section *Known weaknesses*.
 
 ## Release 1.0
 
