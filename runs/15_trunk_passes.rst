@@ -399,3 +399,7 @@ on the same layout (40 min, beside the build's own sign-off run) gave the
 same figures, ended ``SIGNOFF FAIL kayes_topn (not signed off): 27 passed;
 failed: slack`` (``record`` is not judged in a recording run) and renewed
 ``runs/signoff.csv`` from routed 9, the layout that the flow now builds.
+
+With the setup miss listed in ``signoff/pending``, ``signoff run --only
+slack`` on routed 9 in the project checkout reads the check OPEN (38 of 39
+items passed, 284 s).

@@ -16,8 +16,7 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 
 Routed 9 is the layout that `make signoff` built from an empty build folder
 on a clean clone of 23fdd47, in one invocation (4 h 01 min, RTL frozen at
-d0728ce).
-Its clock trunks are routed in passes: all at once first, then the
+d0728ce). Its clock trunks are routed in passes: all at once first, then the
 offenders again a few apart at a time, with every other trunk held as
 fixed special wiring, and the main routing holds them all. The trunk
 passes and the main routing leave no trunk segment off M6 and M7, but the
@@ -82,8 +81,8 @@ typical-only fakeram views and are estimates.
 
 Closed on routed 9: every `signoff` check but slack, the bench goals,
 coverage, mutants, the preload bench, and the own checks of scan shift,
-the four-state runs and the targets that `signoff` does not measure. Closed on routed 8 (release
-1.0): every `signoff` check. `make handoff` builds every hand-off view
+the four-state runs and the targets that `signoff` does not measure.
+Closed on routed 8 (release 1.0): every `signoff` check. `make handoff` builds every hand-off view
 from the final database; its views of record are routed 8's.
 
 Open, both in `signoff/pending` with figure and cause: setup at SS on
@@ -101,7 +100,8 @@ PASS (29 passed, `lock` included) with every own check passing but the
 rule report. In the project checkout beside the locked limits, `make
 handoff` built all 13 hand-off views from it, and `signoff run --release`
 ended `SIGNOFF PASS kayes_topn: 29 passed` (47 min 45 s); a separate
-`signoff run --record` renewed `runs/signoff.csv`. Run record *Setup and
+`signoff run --record` renewed `runs/signoff.csv` then (it now holds
+routed 9's figures, from a recording run on that layout). Run record *Setup and
 port skew in the post-route repair, and release 1.0* gives the commands,
 times and verdict lines.
 
