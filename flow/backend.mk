@@ -26,7 +26,7 @@ BACKEND_TRUNKS = $(addprefix $(FLOW_ROOT)/flow/,trunk_route.tcl trunk_pass.tcl t
 BACKEND_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,detail_route.tcl trunk_hold.tcl reserved_check.tcl)
 BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco_parasitics.tcl eco_swap.tcl eco.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
 BACKEND_ECO_SKEW = $(addprefix $(FLOW_ROOT)/flow/,eco_swap.tcl eco_skew.tcl eco_slew.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
-BACKEND_ECO_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl eco_extract.tcl reserved_check.tcl)
+BACKEND_ECO_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl eco_extract.tcl reserved_check.tcl trunk_hold.tcl)
 BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
 BACKEND_STAMPS = $(BACKEND_HOME)/stamps
 STAMP_INPUTS_cts = $(BACKEND_CTS)
@@ -63,8 +63,8 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_STAMPS)/g
 # The clock trunks are routed alone first, then the offenders again in
 # passes of their own (each pass an OpenROAD session, since the router reads
 # the design once a session), then everything else. A pass with nothing to
-# route copies its input.
-TRUNK_PASSES = 2 3 4 5 6 7 8 9 10 11 12 13 14 15 16 17 18 19 20
+# route copies its input (about 20 s). Routed 9 had work up to pass 19.
+TRUNK_PASSES = $(shell seq 2 30)
 $(BACKEND_RESULTS)/5_2_trunks.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_STAMPS)/trunks.sha256
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks_1
 	set -e; for pass in $(TRUNK_PASSES); do \

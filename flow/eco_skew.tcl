@@ -43,11 +43,17 @@ source [file join [file dirname [info script]] eco_slew.tcl]
 
 # CLOCK DELAYS FOR SETUP
 # A register whose data pin still misses setup by the margin gets one
-# BUFx2 between its leaf net and its clock pin, which delays its capture by
-# about 23 ps at SS. The delay also delays its launch, so it is taken back
-# when the register's own worst launch path then misses setup. The leaf net
-# keeps its other registers, so no trunk is added; the hold repair below
-# covers the later capture. Clock gate enables and ports are not delayed.
+# buffer between its leaf net and its clock pin, which delays its capture.
+# The delay also delays its launch. The buffer takes each delay cell below
+# in turn; the one that leaves the larger of the worse of the two sides is
+# kept, provided the register's own worst launch path then keeps
+# setup and its capture gains. BUFx2 in LVT delays by about 15 ps at SS and
+# in SLVT by less: on the routed layout of 23fdd47 the LVT delay alone
+# would have left heap/level3_take_child[0]'s launch at -4.4 ps. The leaf
+# net keeps its other registers, so no trunk is added; the hold repair
+# below covers the later capture. Clock gate enables and ports are not
+# delayed.
+set delay_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 set candidates {}
 foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
     -slack_max $eco_setup_margin -sort_by_slack] {
@@ -64,8 +70,37 @@ proc setup_slack { data_pin } {
   set paths [find_timing_paths -path_delay max -to $data_pin -group_path_count 1]
   return [get_property [lindex $paths 0] slack]
 }
+# Puts a delay cell between the register's leaf net and its clock pin and
+# returns the buffer.
+proc insert_clock_delay { inst clock_pins delay_cell index } {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set clock_iterm [$inst findITerm CLK]
+  set leaf_net [$clock_iterm getNet]
+  lassign [$inst getLocation] x y
+  insert_buffer -buffer_cell $delay_cell -load_pins $clock_pins \
+    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+    -buffer_name setup_clock_delay_$index -net_name setup_clock_delay_net_$index
+  set delay_net [$clock_iterm getNet]
+  set buffer [[$delay_net getFirstOutput] getInst]
+  if { $delay_net == $leaf_net || ![string match setup_clock_delay_* [$buffer getName]] } {
+    utl::error FLW 760 "No clock delay buffer ahead of [$inst getName]."
+  }
+  return $buffer
+}
+# Takes a delay back: the clock pin returns to the leaf net.
+proc remove_clock_delay { inst buffer } {
+  set clock_iterm [$inst findITerm CLK]
+  set delay_net [$clock_iterm getNet]
+  set leaf_net [[$buffer findITerm A] getNet]
+  $clock_iterm disconnect
+  [$buffer findITerm A] disconnect
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delay_net
+  $clock_iterm connect $leaf_net
+}
 set delayed 0
 set withdrawn 0
+set index 0
 foreach candidate $candidates {
   lassign $candidate pin_name slack
   if { ![regexp {^(.*)/D$} $pin_name -> reg_name] } {
@@ -81,34 +116,41 @@ foreach candidate $candidates {
   if { $inst == "NULL" } {
     utl::error FLW 758 "No instance for $reg_name."
   }
-  set clock_iterm [$inst findITerm CLK]
-  set leaf_net [$clock_iterm getNet]
-  lassign [$inst getLocation] x y
-  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $clock_pins \
-    -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
-    -buffer_name setup_clock_delay_$delayed -net_name setup_clock_delay_net_$delayed
-  set delay_net [$clock_iterm getNet]
-  set buffer [[$delay_net getFirstOutput] getInst]
-  if { $delay_net == $leaf_net || ![string match setup_clock_delay_* [$buffer getName]] } {
-    utl::error FLW 760 "No clock delay buffer ahead of $reg_name."
+  # One buffer is inserted and its cell swapped through the list: a second
+  # insertion on the same clock pin after a removal crashed the timer
+  # (signal 11 in Search::findPathEnds).
+  set buffer [insert_clock_delay $inst $clock_pins [lindex $delay_cells 0] $index]
+  incr index
+  set best_cell ""
+  set best_worse -1000.0
+  set tried {}
+  foreach delay_cell $delay_cells {
+    if { [[$buffer getMaster] getName] != $delay_cell } {
+      replace_cell [get_cells [$buffer getName]] $delay_cell
+    }
+    set new_setup [setup_slack [get_pins "$reg_name/D"]]
+    set new_launch [launch_slack $clock_pins]
+    lappend tried [format "%s %.1f/%.1f ps" $delay_cell $new_setup $new_launch]
+    set worse [expr { min($new_setup, $new_launch) }]
+    if { $new_launch >= 0.0 && $new_setup > $slack && $worse > $best_worse } {
+      set best_cell $delay_cell
+      set best_worse $worse
+    }
   }
-  set new_setup [setup_slack [get_pins "$reg_name/D"]]
-  set new_launch [launch_slack $clock_pins]
-  if { $new_launch < 0.0 || $new_setup <= $slack } {
-    # Taken back: the clock pin returns to its leaf net.
-    $clock_iterm disconnect
-    [$buffer findITerm A] disconnect
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $delay_net
-    $clock_iterm connect $leaf_net
-    utl::info FLW 754 [format "%s: setup %.1f ps would become %.1f ps and its launch %.1f ps; no clock delay." \
-      $reg_name $slack $new_setup $new_launch]
+  if { $best_cell == "" } {
+    remove_clock_delay $inst $buffer
+    utl::info FLW 754 [format "%s: setup %.1f ps; setup/launch with %s; no clock delay." \
+      $reg_name $slack [join $tried ", "]]
     incr withdrawn
     continue
   }
+  if { [[$buffer getMaster] getName] != $best_cell } {
+    replace_cell [get_cells [$buffer getName]] $best_cell
+  }
   $buffer setDoNotTouch 1
-  utl::info FLW 755 [format "%s: setup %.1f ps now %.1f ps, its launch %.1f ps; clock delayed by %s." \
-    $reg_name $slack $new_setup $new_launch [$buffer getName]]
+  utl::info FLW 755 [format "%s: setup %.1f ps now %.1f ps, its launch %.1f ps; clock delayed by %s (%s); tried %s." \
+    $reg_name $slack [setup_slack [get_pins "$reg_name/D"]] [launch_slack $clock_pins] [$buffer getName] $best_cell \
+    [join $tried ", "]]
   incr delayed
 }
 utl::info FLW 761 "$delayed clock delays, $withdrawn taken back."

@@ -64,6 +64,38 @@ foreach net [$block getNets] {
 }
 utl::info FLW 751 "[expr { [llength $held_wires] / 2 }] wires held during the swaps."
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_last_gasp -verbose
+
+# CAPTURE REGISTERS
+# The swaps above change the cells that drive a failing path, never the
+# register that captures it. On the routed layout of 23fdd47 the second
+# pass left heap/level3_take_child[0] at -2.2 ps with its launch register
+# and the cells between already SLVT and its own scan flop LVT, and sign-off
+# read -2.05 ps there. A scan flop whose data pin still misses the margin
+# takes the SLVT view here. The view is faster on both sides, so its own
+# launch paths gain too; the hold repair after this step covers its capture.
+set captures 0
+# The paths are read first: a cell swap frees the path objects.
+set capture_pins {}
+foreach path [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $eco_setup_margin -sort_by_slack] {
+  lappend capture_pins [list [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+}
+foreach capture $capture_pins {
+  lassign $capture pin_name slack
+  if { ![regexp {^(.*)/D$} $pin_name -> reg_name] } {
+    continue
+  }
+  set pin [get_pins $pin_name]
+  set cell [get_cells -of_objects $pin]
+  if { [get_property $cell ref_name] != "SDFHx1_ASAP7_75t_L" } {
+    continue
+  }
+  replace_cell $cell SDFHx1_ASAP7_75t_SL
+  set new_slack [get_property [lindex [find_timing_paths -path_delay max -to $pin] 0] slack]
+  utl::info FLW 766 [format "%s: setup %.1f ps now %.1f ps with the SLVT view." $reg_name $slack $new_slack]
+  incr captures
+}
+utl::info FLW 767 "$captures capture registers swapped to the SLVT view."
 foreach { wire net } $held_wires {
   if { [$net getWire] != "NULL" } {
     utl::error FLW 752 "[$net getName] has a wire again before its own is attached."
