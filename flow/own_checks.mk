@@ -4,9 +4,9 @@
 OWN_WORK ?= $(BACKEND_HOME)/own
 OWN_DB ?= $(BACKEND_RESULTS)/6_final.odb
 
-.PHONY: own-checks rule-report scan-shift-sim four-state-sim four-state-gates own-targets
+.PHONY: own-checks rule-report scan-shift-sim four-state-sim four-state-gates own-targets clock-delays
 
-own-checks: rule-report scan-shift-sim four-state-sim four-state-gates own-targets
+own-checks: rule-report scan-shift-sim four-state-sim four-state-gates own-targets clock-delays
 
 # RULE REPORT
 rule-report: $(OWN_DB)
@@ -46,5 +46,24 @@ own-targets: $(OWN_DB)
 		$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/own_targets.tcl RUN_LOG_NAME_STEM=own_targets_$$mode \
 			OWN_MODE=$$mode OWN_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc OWN_DB=$(abspath $(OWN_DB)) \
 			OWN_SPEF=$(abspath $(OWN_SPEF)) OWN_START_DB=$(abspath $(OWN_START_DB)) || status=1; \
+	done; \
+	exit $$status
+
+# CLOCK DELAY BUFFERS
+# A report, not a check: the paths on both sides of each clock delay buffer
+# that the post-route repair added, at SS and at FF, one corner a session,
+# with sign-off's parasitics (written by signoff run, which make signoff runs
+# first). It fails only on an input that it cannot read.
+OWN_SIGNOFF_PARASITICS ?= build/signoff/kayes_topn/parasitics
+clock-delays: $(OWN_DB)
+	mkdir -p $(OWN_WORK)
+	status=0; \
+	for pair in SS:slow FF:fast; do \
+		corner=$${pair%%:*}; lib=$${pair##*:}; \
+		$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_delays.tcl RUN_LOG_NAME_STEM=clock_delays_$$corner \
+			CORNERS=$$lib DELAY_CORNER=$$corner DELAY_DB=$(abspath $(OWN_DB)) \
+			DELAY_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+			DELAY_SPEF=$(abspath $(OWN_SIGNOFF_PARASITICS))/$$corner.spef \
+			DELAY_OUT=$(abspath $(OWN_WORK))/clock_delays_$$corner.tsv || status=1; \
 	done; \
 	exit $$status
