@@ -53,17 +53,24 @@ own-targets: $(OWN_DB)
 # A report, not a check: the paths on both sides of each clock delay buffer
 # that the post-route repair added, at SS and at FF, one corner a session,
 # with sign-off's parasitics (written by signoff run, which make signoff runs
-# first). It fails only on an input that it cannot read.
+# first). It fails only on an input that it cannot read. In the functional
+# mode the scan flip-flops' SI pins keep their own setup and hold checks, so
+# the scan links are timed there too; in the shift mode, with the clock gates' SE held at 1, OpenSTA passes no clock
+# edge through them and leaves their registers untimed (sign-off times
+# them), so that mode is not reported.
+DELAY_MODES = func
 OWN_SIGNOFF_PARASITICS ?= build/signoff/kayes_topn/parasitics
 clock-delays: $(OWN_DB)
 	mkdir -p $(OWN_WORK)
 	status=0; \
+	for mode in $(DELAY_MODES); do \
 	for pair in SS:slow FF:fast; do \
 		corner=$${pair%%:*}; lib=$${pair##*:}; \
-		$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_delays.tcl RUN_LOG_NAME_STEM=clock_delays_$$corner \
-			CORNERS=$$lib DELAY_CORNER=$$corner DELAY_DB=$(abspath $(OWN_DB)) \
-			DELAY_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+		$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/scripts/clock_delays.tcl RUN_LOG_NAME_STEM=clock_delays_$${mode}_$$corner \
+			CORNERS=$$lib DELAY_CORNER=$$corner DELAY_MODE=$$mode DELAY_DB=$(abspath $(OWN_DB)) \
+			DELAY_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc \
 			DELAY_SPEF=$(abspath $(OWN_SIGNOFF_PARASITICS))/$$corner.spef \
-			DELAY_OUT=$(abspath $(OWN_WORK))/clock_delays_$$corner.tsv || status=1; \
+			DELAY_OUT=$(abspath $(OWN_WORK))/clock_delays_$${mode}_$$corner.tsv || status=1; \
+	done; \
 	done; \
 	exit $$status

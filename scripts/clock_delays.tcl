@@ -3,16 +3,16 @@
 # pin of one register where setup or port skew needs it (setup_clock_delay_*
 # from flow/eco_skew.tcl, port_clock_delay_* from flow/eco.tcl). For each
 # such buffer in the database, this report gives the worst setup and hold
-# path into the register's data pins and out of its clock pin, in the
-# functional mode, at one corner: the session reads one corner's Liberty
+# path into the register's data and scan-in pins and out of its clock pin,
+# in one mode (DELAY_SDC) at one corner: the session reads one corner's Liberty
 # (CORNERS) and sign-off's parasitics of that corner (DELAY_SPEF), since
 # with several corners loaded a clock's latency mixes them. It is a report,
 # not a check; it stops with an error on an input that it cannot read, on a
-# buffer that drives no register clock pin, and on a register without a
-# timed path on either side.
+# buffer that drives no register clock pin, and on a register without any
+# timed path.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
-foreach var { DELAY_DB DELAY_SDC DELAY_SPEF DELAY_CORNER DELAY_OUT } {
+foreach var { DELAY_DB DELAY_SDC DELAY_SPEF DELAY_CORNER DELAY_MODE DELAY_OUT } {
   if { ![info exists ::env($var)] || $::env($var) == "" } {
     utl::error FLW 970 "$var is not set."
   }
@@ -45,7 +45,7 @@ proc worst_path { side args } {
 
 set out [open $::env(DELAY_OUT) w]
 puts $out "# Clock delay buffers of $::env(DELAY_DB)"
-puts $out "# corner $::env(DELAY_CORNER), parasitics $::env(DELAY_SPEF), constraints $::env(DELAY_SDC)"
+puts $out "# mode $::env(DELAY_MODE), corner $::env(DELAY_CORNER), parasitics $::env(DELAY_SPEF), constraints $::env(DELAY_SDC)"
 puts $out "# written by scripts/clock_delays.tcl; slack in ps"
 puts $out "buffer\tcell\tregister\tside\tcheck\tslack\tstartpoint\tendpoint"
 set buffers 0
@@ -69,19 +69,33 @@ foreach inst [$block getInsts] {
     utl::error FLW 974 "$name drives no register clock pin."
   }
   foreach register $registers {
-    set data_pins [get_pins -quiet $register/D]
+    set data_pins [concat [get_pins -quiet $register/D] [get_pins -quiet $register/SI]]
     set clock_pin [get_pins $register/CLK]
+    set timed 0
     foreach { side check } { max setup min hold } {
       set into [worst_path $side -to $data_pins]
       set from [worst_path $side -from $clock_pin]
-      if { $into == {} || $from == {} } {
-        utl::error FLW 975 "$register has no timed $check path on one side."
+      # A side or check that the mode leaves untimed is written as such; a
+      # register with no timed path at all stops the report.
+      if { $into != {} || $from != {} } {
+        incr timed
+      }
+      foreach var { into from } {
+        if { [set $var] == {} } {
+          set $var [list untimed untimed untimed]
+        }
       }
       foreach { label path } [list into $into from $from] {
         lassign $path slack start end
-        puts $out [format "%s\t%s\t%s\t%s\t%s\t%.1f\t%s\t%s" $name [[$inst getMaster] getName] \
+        if { $slack ne "untimed" } {
+          set slack [format %.1f $slack]
+        }
+        puts $out [format "%s\t%s\t%s\t%s\t%s\t%s\t%s\t%s" $name [[$inst getMaster] getName] \
           $register $label $check $slack $start $end]
       }
+    }
+    if { $timed == 0 } {
+      utl::error FLW 975 "$register has no timed path in this mode."
     }
   }
 }
