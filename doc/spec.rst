@@ -1255,7 +1255,11 @@ Physical rules
   only their own pins' windows open and every other trunk held as fixed
   special wiring, and the main detailed routing holds every trunk the same
   way (run records *Clock trunks and scan order* and *Clock trunks in
-  passes, held through the main routing*).
+  passes, held through the main routing*). The router does not count the
+  spacing violations that it leaves against held trunks; the routing after
+  the post-route repair reads the trunks as routed nets and repairs them,
+  and may move a trunk off M6 and M7 as it does (run record *Capture
+  registers in the threshold swaps, and trunks held after the repair*).
 - Scan flip-flops and cells with four or more inputs get one site of
   placement padding on each side. The masters are found by a query of the
   libraries.
@@ -1269,7 +1273,9 @@ Physical rules
   2.4% (1,493 of 62,880) and routed 8 2.2% (1,411 of 62,871). From the
   repair of fc43a2b on, the threshold swaps after routing may also give a
   scan flip-flop its SLVT view (``SDFHx1_ASAP7_75t_SL``), which keeps its
-  pins and outline.
+  pins and outline, and from dcd6fc7 on a scan flip-flop that still misses
+  the repair's setup margin after the swaps takes that view as the capture
+  register. Routed 10 has 2.3% (1,462 of 62,889).
 
 Timing budget
 -------------
@@ -1443,35 +1449,41 @@ Sizes and margins
 Known weaknesses
 ----------------
 
-Routed 9 (flow of 23fdd47, RTL of d0728ce) is the layout that ``make
-signoff`` builds from an empty build folder; routed 8 (fc43a2b) is release
-1.0. The first two items hold for routed 9; the rest were read on routed 8
-and name it, with routed 9's figure where its sign-off run gives one.
+Repair trial 3 (flow of 5bbd1b2, RTL of d0728ce) is the layout of the
+present flow, built from routed 10's build folder from the repair routing
+on; routed 10 (dcd6fc7) is the last layout built from an empty build
+folder, and routed 8 (fc43a2b) is release 1.0. The first three items hold
+for repair trial 3; the rest were read on routed 8 and name it.
 
-- Setup misses on routed 9 by 2.05 ps at SS on 2 endpoints (TNS -2.9 ps),
-  ``heap/level3_take_child[0]`` from
-  ``heap/u_level4/outcome_entry_first[0][3]``. The second repair pass found
-  it at -2.2 ps and gave it no clock delay, since its own launch path would
-  fall to -4.4 ps (FLW-0754), and the threshold swaps left both flip-flops
-  LVT. It delayed the clocks of six other registers to meet setup:
-  ``setup_clock_delay_016328`` (``heap/level3_take_child[3]``), ``_116329``
-  (``[2]``), ``_216330`` (``[1]``), ``_316331`` (``heap/valid4``),
-  ``_416332`` (``heap/level3_take_entry[3]``) and ``_516333``
-  (``level3_take_entry[2]``), each from -0.1 to +4.9 ps to +14.7 to +19.2
-  ps of setup with its launch paths at +2.2 to +165.3 ps, by the flow's
-  timer in that pass (run record *Clock trunks in passes, held through the
-  main routing*). Sign-off's paths on both sides of these six were not
-  read for routed 9. The miss stands in ``signoff/pending``.
+- Setup is met by 5.1 ps at SS on repair trial 3 (``heap/level3_take_entry[3]`` from
+  ``heap/u_level4/outcome_entry_first[0][3]``),
+  the repair's margin of 5 ps. From dcd6fc7 on, a scan flip-flop that
+  still misses that margin after the threshold swaps takes the SLVT view
+  as its capture register: ``heap/level3_take_child[0]`` in the first
+  repair pass and ``[2]`` and ``[3]`` in the second. Routed 9 missed by
+  2.05 ps on ``level3_take_child[0]``, whose capture flip-flop had stayed
+  LVT. Neither repair trial 3 nor routed 10 has a ``setup_clock_delay_*``
+  buffer (six on routed 9); ``make clock-delays`` lists their one clock
+  delay buffer, ``port_clock_delay_016262`` (Port skew, below), with the
+  paths on both sides at SS and FF.
 - The requirement that clock trunks route only on M6 and M7 is not met: the
   rule report counts 11 clock trunk wire segments off M6 and M7 beyond the
-  1 um pin allowance on routed 9 (206 on routed 8, 413 on routed 6). The
-  trunk passes and the main routing leave none; the routing after the
-  first post-route repair pass reads the trunks as routed signal nets and
-  moved seven of them. The trunk passes of routed 9 needed 18 of the 19
-  later passes that the flow allows (the last with work was pass 19), so
-  a layout whose trunks need more leaves the rest to the rule report. The
-  item stands in ``signoff/pending``. Reserved-track shapes and missing
-  padding read 0.
+  1 um pin allowance on repair trial 3, the same as on routed 9 (206 on
+  routed 8). The trunk passes and the main routing leave none; the routing
+  after the first post-route repair pass moves seven trunks. The item
+  stands in ``signoff/pending``.
+- The detailed router does not count the spacing violations that it leaves
+  against trunks held as special wiring: the main routing ends with 0
+  violations, yet a DRC check of one 20 x 30 um box of its database finds
+  90 markers at trunks. The routing after the first repair pass, which
+  reads the trunks as routed nets, repairs them, and that is where the
+  seven trunks move. Holding the trunks in that routing too (routed 10)
+  kept every trunk on M6 and M7 (rule report 0) but left 488 routing
+  violations to sign-off. Which of the router's checks passes over held
+  wiring was not found. The trunk passes hold the other trunks in the same
+  way; whether they leave such violations before the main routing was not
+  read. The trunk passes of routed 10 needed 18 of the 29 later passes that
+  the flow allows (the last with work was pass 19).
 
 The items below were read on routed 8 (flow of fc43a2b), from its sign-off
 run unless stated.
@@ -1499,7 +1511,12 @@ run unless stated.
   +174.3 ps of setup (to level 5 ``outcome_entry_first``) and +47.5 ps of
   hold (to ``scan_out[11]``). These four figures are from the flow's
   timer on routed 8 with sign-off's SS and FF parasitics, the worst of the
-  two corners.
+  two corners. On repair trial 3 the same buffer, read by ``make
+  clock-delays`` with sign-off's parasitics in the functional mode: into
+  the register +84.2 ps of setup at SS (from ``heap/clear_busy``) and
+  +13.3 ps of hold at FF (the scan link from ``node[3].stored[24]``); out
+  of it +177.0 ps of setup at SS (to level 5 ``outcome_entry_first``) and
+  +45.9 ps of hold at FF (to ``scan_out[11]``).
 - Slew is met by 2.0 ps at SS (``heap/u_level3/bank[0].wide.u_sram/place10559/A`` at 318.0 ps). The
   slew step of the second repair pass acts only on nets over the limit, so
   pins just under it keep no margin. Its new buffers are timed with no wire

@@ -414,3 +414,33 @@ the repair of that stage.
      - 0 (trunk passes, detailed route and both repair routes); sign-off drc passed; rule report 0 after the main route, 11 final
      - 62,968 placed, 8,830
      - 15_trunk_passes.rst
+   * - repair trial 2
+     - d0728ce, 1a824d4 repair (capture registers SLVT, clock delay cell by the worse side, trunks held in the repair routing) on routed 9's routing
+     - GDS, sign-off slack only (only the stale pending row failed), rule report
+     - +5.0 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 (both repair routes); rule report 0; routing and drc not run
+     - as routed 10
+     - 16_capture_registers_and_held_trunks.rst
+   * - routed 10
+     - d0728ce, dcd6fc7 flow (repair trial 2's, up to 30 trunk passes), ``make signoff`` from an empty build
+     - GDS, whole sign-off (SIGNOFF FAIL, 26 passed: routing, drc, and the stale setup row), own checks (rule report 0)
+     - +5.0 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 reported by the router; sign-off routing 488, all at clock nets, and drc 85, each within 0.3 um of one of them; rule report 0
+     - 62,962 placed, 8,830
+     - 16_capture_registers_and_held_trunks.rst
+   * - repair trial 3
+     - d0728ce, 5bbd1b2 flow (routed 10's, trunks no longer held in the repair routing) from routed 10's first repair pass
+     - GDS, whole sign-off (``--record``: SIGNOFF PASS, 28 passed), own checks (rule report 11)
+     - +5.1 (sign-off, SS)
+     - 0
+     - +5.2 (sign-off, FF)
+     - 0
+     - 0 (both repair routes); sign-off routing and drc passed; rule report 11
+     - 62,962 placed, 8,830
+     - 16_capture_registers_and_held_trunks.rst

@@ -14,24 +14,38 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 
 ## Status
 
-Routed 9 is the layout that `make signoff` built from an empty build folder
-on a clean clone of 23fdd47, in one invocation (4 h 01 min, RTL frozen at
-d0728ce). Its clock trunks are routed in passes: all at once first, then the
-offenders again a few apart at a time, with every other trunk held as
-fixed special wiring, and the main routing holds them all. The trunk
-passes and the main routing leave no trunk segment off M6 and M7, but the
-routing after the first post-route repair pass moved seven trunks, and the
-rule report reads 11, 0, 0 on the final database (206 on routed 8).
-`signoff` ends SIGNOFF FAIL with 28 checks passed: setup misses by 2.05 ps
-at SS on `heap/level3_take_child[0]`, which routed 8 met by 5.1 ps.
-Both misses stand in `signoff/pending` with their causes; run record
-*Clock trunks in passes, held through the main routing* gives the build.
+The flow of 5bbd1b2 (RTL frozen at d0728ce) builds repair trial 3: routed
+10's build folder (below), restarted by the content stamps at the routing
+after the first post-route repair pass, the only step that changed (47
+min; not from an empty build folder). `signoff run --record` on it in this
+checkout, beside the locked limits, ended `SIGNOFF PASS kayes_topn: 28 passed` (`record` is not judged in a
+recording run). Setup is met by 5.1 ps at SS: the post-route repair now gives a scan flip-flop that
+still misses setup after the threshold swaps the SLVT view as its capture
+register, which closes routed 9's -2.05 ps on `heap/level3_take_child[0]`.
+The rule report reads 11, 0, 0: the same eleven clock trunk segments off
+M6 and M7 as on routed 9, moved there by the routing after the first
+repair pass. That item stands in `signoff/pending` with its cause.
+
+Routed 10 is the layout that `make signoff` built from an empty build
+folder on a clean clone of dcd6fc7, in one invocation (3 h 54 min). That
+flow also held the clock trunks in the routing after each repair pass. Its
+rule report read 0, 0, 0 and setup +5.0 ps at SS, but the detailed router
+leaves spacing violations against held trunks that it does not count, and
+sign-off's routing and drc checks failed on 488 and 85 of them (SIGNOFF
+FAIL, 26 passed; the slack check failed only on its pending row, which
+setup no longer needed). 5bbd1b2 takes that hold back. Run record
+*Capture registers in the threshold swaps, and trunks held after the
+repair* gives the cause, both builds and the trials.
+
+No layout of the flow of 5bbd1b2 has been built from an empty build folder
+yet. The picture above is repair trial 3's final database.
 
 Release 1.0 is fc43a2b (routed 8): `signoff run --release` on it ended
 SIGNOFF PASS with 29 checks passed, with the rule report at 206 (below).
 
-The block is not signed off against all its requirements: on routed 9,
-setup at SS and the trunk rule are open; on routed 8, the trunk rule is.
+The block is not signed off against all its requirements: the trunk rule
+is open on repair trial 3 and on routed 8, and routed 10 fails sign-off's
+routing and drc checks.
 The specification's section *Known weaknesses* lists what is met with
 little margin or not tested.
 
@@ -41,56 +55,61 @@ review or a failing test.
 
 ## Targets
 
-Each figure names its run and the commit whose flow made it. Routed 9 is
-the clean build of 23fdd47 above, and its sign-off figures are from the
-`signoff` run that `make signoff` made there; routed 8 is that of fc43a2b
+Each figure names its run and the commit whose flow made it. Repair trial
+3 is the layout of 5bbd1b2 above, and its sign-off figures are from the
+`signoff run --record` in this checkout; its own checks ran in the trial's
+clone. Routed 10 is the clean build of dcd6fc7, routed 8 that of fc43a2b
 (release 1.0). Their stages up to global routing are the same as routed
-7's (501affa), so the placement, tree and global-route rows name routed 7. Figures marked (est.) rest on the
-typical-only fakeram views and are estimates.
+7's (501affa), so the placement, tree and global-route rows name routed 7.
+Figures marked (est.) rest on the typical-only fakeram views and are
+estimates.
 
 | target | goal | measured | state |
 |---|---|---|---|
 | `core_clk` setup at SS, placed | WNS no worse than -47 ps | -2.71 ps (TNS -0.03 ns) (est.); routed 7, 501affa | met |
 | setup and hold after the clock tree | 0 ps | setup -3.78 ps (TNS -0.03 ns) at SS, hold +8.05 ps at FF, 2,363 hold buffers (7,111 on routed 6) (est.); routed 7, 501affa | open at this stage; met after routing |
 | setup and hold at global route | 0 ps | setup -1.70 ps (TNS -0.006 ns), hold +9.26 ps, 114 hold buffers (est.); routed 7, 501affa | open at this stage; met after routing |
-| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup -2.05 ps at SS (2 endpoints, TNS -2.9 ps, `heap/level3_take_child[0]`), +126.7 ps at TT, +177.5 ps at FF (func); hold +5.2 ps at SS, +11.1 ps at TT, +5.2 ps at FF (est.); routed 9, 23fdd47. Routed 8 (fc43a2b): setup +5.1 ps at SS, hold +5.1 ps at FF | open on routed 9 (pending); met on routed 8 |
-| slew (`signoff` electrical) | at most 320 ps | 0 pins over; worst 318.6 ps at SS, 291.4 at TT, 306.7 at FF, both modes; routed 9, 23fdd47 | met |
-| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 30.0 ps at SS, 22.7 at TT, 18.1 at FF; clock slew 37.4 ps; routed 9, 23fdd47 | met |
-| detailed routing | no violation | trunk passes 0 violations at the end (20 passes); main route 0 violations; both repair routes 0; 644.8 mm of wire, 815,611 vias (`signoff`); routed 9, 23fdd47 | met |
-| placement, macros, grid, routing, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers); routed 9, 23fdd47 | met |
-| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | passed; routed 9, 23fdd47 | met |
-| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.89 mV) on VDD, 0.83% on VSS (est.); routed 9, 23fdd47 | met |
-| power (`signoff` power) | recorded | 67.7 mW on the bench workload, 52.4 mW of it in the macros (est.); routed 9, 23fdd47 | |
-| ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s; routed 9, RTL of d0728ce | met |
-| boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles | 5 cycles; routed 9, RTL of d0728ce | met |
-| drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles; routed 9, RTL of d0728ce | met |
-| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim 22 of 22 items; routed 9, 23fdd47 | met |
+| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup +5.1 ps at SS (`heap/level3_take_entry[3]` from `heap/u_level4/outcome_entry_first[0][3]`), +126.8 ps at TT, +177.4 ps at FF (func); hold +5.2 ps at SS, +11.1 ps at TT, +5.2 ps at FF (est.); repair trial 3, 5bbd1b2. Routed 10 (dcd6fc7): setup +5.0 ps at SS, hold +5.1 ps at FF; routed 9 (23fdd47): setup -2.05 ps at SS | met |
+| slew (`signoff` electrical) | at most 320 ps | 0 pins over; worst 318.6 ps at SS, 291.4 at TT, 306.7 at FF, both modes; repair trial 3, 5bbd1b2 | met |
+| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 29.9 ps at SS, 22.7 at TT, 18.1 at FF; clock slew 37.4 ps; repair trial 3, 5bbd1b2 | met |
+| detailed routing | no violation | trunk passes 0 violations at the end (30 passes allowed, the last with work pass 19), main route 0, both repair routes 0 (as the router counts); sign-off routing 0 violations, 644.8 mm of wire, 815,582 vias; repair trial 3, 5bbd1b2. Routed 10 (dcd6fc7, trunks held in the repair routing): 488 in sign-off's routing check, all at clock nets | met on repair trial 3; failed on routed 10 |
+| placement, macros, grid, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers); repair trial 3, 5bbd1b2. Routed 10: drc failed (85 spacing markers, each within 0.3 um of a routing violation) | met on repair trial 3; drc failed on routed 10 |
+| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | passed; repair trial 3, 5bbd1b2 | met |
+| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.89 mV) on VDD, 0.83% on VSS (est.); repair trial 3, 5bbd1b2 | met |
+| power (`signoff` power) | recorded | 67.7 mW on the bench workload, 52.4 mW of it in the macros (est.); repair trial 3, 5bbd1b2 | |
+| ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s; repair trial 3, RTL of d0728ce | met |
+| boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles | 5 cycles; repair trial 3, RTL of d0728ce | met |
+| drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles; repair trial 3, RTL of d0728ce | met |
+| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim 22 of 22 items; repair trial 3, 5bbd1b2 | met |
 | preload bench (`make preload`) | passes | passes; on signoff's mutant model it catches the four locator mutants that signoff counts as survivors; CI run of 0cbdbb2 | met |
-| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258); routed 9, 23fdd47 | met |
-| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20; routed 9, 23fdd47 | met |
-| cells, synthesized | estimate about 50,000; limit 100,000 | 56,621 at `FIFO_DEPTH` 6, the floor of the ingest credit (51,391 as the size check counts, without buffers and ties); 62,968 placed after the tree and repairs (62,944 on routed 8, 67,925 on routed 6); routed 9, 23fdd47 | estimate corrected: 13% over it, 2.8% as the size check counts (specification, *Planned size*); under the limit |
-| die area | at most 47,627 um2 | 47,626.6 um2, the bounding box; routed 9, 23fdd47 (`lock` passed beside the locked limits) | met |
-| SLVT share | at most 32% of cells | 2.4% (1,497 of 62,895 cells); routed 9, 23fdd47 | met |
-| starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 53.6% routed; routed 9, 23fdd47 | met |
-| scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted; routed 9, 23fdd47 | met |
-| four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist; routed 9, 23fdd47 | met |
-| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 11 trunk segments, 0, 0 (0 after the main routing; 206 on routed 8, 413 on routed 6); routed 9, 23fdd47 | open (pending) |
-| `signoff run` whole | SIGNOFF PASS | SIGNOFF FAIL: 28 passed, `lock` included; slack failed (setup at SS, pending); routed 9, 23fdd47. SIGNOFF PASS with 29 on routed 8, fc43a2b | open on routed 9; met on routed 8 |
+| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258); repair trial 3, 5bbd1b2 | met |
+| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20; repair trial 3, 5bbd1b2 | met |
+| cells, synthesized | estimate about 50,000; limit 100,000 | 56,621 at `FIFO_DEPTH` 6, the floor of the ingest credit (51,391 as the size check counts, without buffers and ties); 62,962 placed after the tree and repairs (62,962 on routed 10, 62,944 on routed 8, 67,925 on routed 6); repair trial 3, 5bbd1b2 | estimate corrected: 13% over it, 2.8% as the size check counts (specification, *Planned size*); under the limit |
+| die area | at most 47,627 um2 | 47,626.6 um2, the bounding box; repair trial 3, 5bbd1b2 (`lock` passed beside the locked limits) | met |
+| SLVT share | at most 32% of cells | 2.3% (1,460 of 62,889 cells); repair trial 3, 5bbd1b2 | met |
+| starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 53.6% routed; repair trial 3, 5bbd1b2 | met |
+| scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted; repair trial 3, 5bbd1b2 | met |
+| four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist; repair trial 3, 5bbd1b2 | met |
+| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 11 trunk segments, 0, 0; repair trial 3, 5bbd1b2 (11 on routed 9, 206 on routed 8; 0 on routed 10, whose held trunks failed sign-off's routing check) | open (pending) |
+| `signoff run` whole | SIGNOFF PASS | SIGNOFF PASS: 28 passed, `lock` included (`record` not judged in the recording run); repair trial 3, 5bbd1b2, not built from an empty build folder. Routed 10 (dcd6fc7, from an empty build folder): SIGNOFF FAIL, 26 passed; routing, drc and slack (its pending row only) failed | met on repair trial 3; open for a build from an empty folder |
 
 ## Closed and open
 
-Closed on routed 9: every `signoff` check but slack, the bench goals,
-coverage, mutants, the preload bench, and the own checks of scan shift,
-the four-state runs and the targets that `signoff` does not measure.
-Closed on routed 8 (release 1.0): every `signoff` check. `make handoff` builds every hand-off view
-from the final database; its views of record are routed 8's.
+Closed on repair trial 3: every `signoff` check, the bench goals, coverage, mutants, the preload bench, and the own checks of scan shift, the four-state runs and the targets that `signoff` does not measure. Closed on routed 8 (release 1.0): every
+`signoff` check. `make handoff` builds every hand-off view from the final
+database; its views of record are routed 8's.
 
-Open, both in `signoff/pending` with figure and cause: setup at SS on
-routed 9 (-2.05 ps at `heap/level3_take_child[0]`), and the rule report's
-clock trunk segments off M6 and M7 (11 on routed 9, moved by the routing
-after the first post-route repair pass; 206 on routed 8). No bench item
-is pending, so there is no `tb/pending`. What is weak but met, and what
-is not simulated, is in the specification's section *Known weaknesses*.
+Open, in `signoff/pending` with figure and cause: the rule report's clock
+trunk segments off M6 and M7 (11 on repair trial 3 and on routed 9, 206
+on routed 8). The trunk passes and the main routing leave none, but the
+detailed router leaves spacing violations against the held trunks that it
+does not count; the routing after the first repair pass repairs them and
+moves seven trunks as it does. Holding the trunks there too (routed 10)
+kept the trunks on M6 and M7 and left the violations to sign-off. Also
+open: a build of the present flow from an empty build folder. No bench
+item is pending, so there is no `tb/pending`. What is weak but met, and
+what is not simulated, is in the specification's section *Known
+weaknesses*.
 
 ## Release 1.0
 
@@ -101,7 +120,7 @@ rule report. In the project checkout beside the locked limits, `make
 handoff` built all 13 hand-off views from it, and `signoff run --release`
 ended `SIGNOFF PASS kayes_topn: 29 passed` (47 min 45 s); a separate
 `signoff run --record` renewed `runs/signoff.csv` then (it now holds
-routed 9's figures, from a recording run on that layout). Run record *Setup and
+repair trial 3's figures, from a recording run on that layout). Run record *Setup and
 port skew in the post-route repair, and release 1.0* gives the commands,
 times and verdict lines.
 
@@ -143,6 +162,6 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the ASAP7 platform, Yosys with
 | `make signoff` | rebuilds what is missing up to GDS, then the whole `signoff run` and the own checks |
 | `make handoff` | the hand-off views from the final database under `build/flow/handoff/`: GDS, database, netlists, LEF abstract, Liberty at SS and FF, SPEF, each mode's SDC and the rule report; fails on a missing or empty view |
 | `make routed-picture` | `doc/layout_routed.png` from the routed database |
-| `make own-checks` | the project's own checks on the final database: rule report, scan shift, four-state runs and the targets that `signoff` does not measure |
+| `make own-checks` | the project's own checks on the final database: rule report, scan shift, four-state runs and the targets that `signoff` does not measure, and the clock delay report (`make clock-delays`: the paths on both sides of each clock delay buffer at SS and FF, with sign-off's parasitics, so after `signoff run`) |
 | `make cases` | regenerates `tests/cases/` |
 | `make credit-model` | the ingest credit model |
