@@ -1470,14 +1470,14 @@ for repair trial 3; the rest were read on routed 8 and name it.
   rule report counts 11 clock trunk wire segments off M6 and M7 beyond the
   1 um pin allowance on repair trial 3, the same as on routed 9 (206 on
   routed 8). The trunk passes and the main routing leave none; the routing
-  after the first post-route repair pass moves seven trunks. The item
+  after the first post-route repair pass moves eight trunks off M6 and M7. The item
   stands in ``signoff/pending``.
 - The detailed router does not count the spacing violations that it leaves
   against trunks held as special wiring: the main routing ends with 0
   violations, yet a DRC check of one 20 x 30 um box of its database finds
   90 markers at trunks. The routing after the first repair pass, which
   reads the trunks as routed nets, repairs them, and that is where the
-  seven trunks move. Holding the trunks in that routing too (routed 10)
+  eight trunks move. Holding the trunks in that routing too (routed 10)
   kept every trunk on M6 and M7 (rule report 0) but left 488 routing
   violations to sign-off. Which of the router's checks passes over held
   wiring was not found. The trunk passes hold the other trunks in the same

@@ -102,7 +102,7 @@ Fixes
 - ``flow/eco_route.tcl``: the routing after each repair pass holds every
   clock trunk that kept its wire through the repair, as the main routing
   does (``flow/trunk_hold.tcl``, FLW-0806); a trunk whose wire the repair
-  removed is routed freely.
+  removed is routed freely. Taken back in 5bbd1b2 (below).
 - ``flow/backend.mk``: up to 29 later trunk passes (routed 9 needed 18);
   a pass with nothing to route takes about 20 s.
 - ``scripts/clock_delays.tcl`` and the own-check target ``clock-delays``:
@@ -227,8 +227,9 @@ The main routing, which holds every trunk as special wiring, reports 0
 violations after its last iteration, yet leaves these against the held
 trunks; the detailed router does not count them. On routed 9 the routing
 after each repair pass read the trunks as routed signal nets and repaired
-most of them, and in doing so moved the seven trunks that made its rule
-report 11. On routed 10 that routing held the trunks too, so the
+most of them, and in doing so moved the eight trunks that made its rule
+report 11 (run record *Clock trunks in passes, held through the main
+routing* says seven; its list of the 11 segments names eight nets). On routed 10 that routing held the trunks too, so the
 violations stayed to sign-off. Which rule of the router's checks skips the
 held wiring was not found. The trunk passes hold the other trunks the same
 way, so their results may carry such violations too; not read.

@@ -104,7 +104,7 @@ trunk segments off M6 and M7 (11 on repair trial 3 and on routed 9, 206
 on routed 8). The trunk passes and the main routing leave none, but the
 detailed router leaves spacing violations against the held trunks that it
 does not count; the routing after the first repair pass repairs them and
-moves seven trunks as it does. Holding the trunks there too (routed 10)
+moves eight trunks off M6 and M7 as it does. Holding the trunks there too (routed 10)
 kept the trunks on M6 and M7 and left the violations to sign-off. Also
 open: a build of the present flow from an empty build folder. No bench
 item is pending, so there is no `tb/pending`. What is weak but met, and
