@@ -26,7 +26,8 @@ BACKEND_TRUNKS = $(addprefix $(FLOW_ROOT)/flow/,trunk_route.tcl trunk_pass.tcl t
 BACKEND_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,detail_route.tcl trunk_hold.tcl reserved_check.tcl)
 BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco_parasitics.tcl eco_swap.tcl eco.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
 BACKEND_ECO_SKEW = $(addprefix $(FLOW_ROOT)/flow/,eco_swap.tcl eco_skew.tcl eco_slew.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
-BACKEND_ECO_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl eco_extract.tcl reserved_check.tcl)
+BACKEND_ECO_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl eco_extract.tcl trunk_hold.tcl reserved_check.tcl)
+BACKEND_CLEAR = $(addprefix $(FLOW_ROOT)/flow/,trunk_clear.tcl trunk_hold.tcl reserved_check.tcl)
 BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
 BACKEND_STAMPS = $(BACKEND_HOME)/stamps
 STAMP_INPUTS_cts = $(BACKEND_CTS)
@@ -36,6 +37,7 @@ STAMP_INPUTS_route = $(BACKEND_ROUTE)
 STAMP_INPUTS_eco = $(BACKEND_ECO)
 STAMP_INPUTS_eco_skew = $(BACKEND_ECO_SKEW)
 STAMP_INPUTS_eco_route = $(BACKEND_ECO_ROUTE)
+STAMP_INPUTS_clear = $(BACKEND_CLEAR)
 STAMP_INPUTS_supply = $(FLOW_ROOT)/flow/supply_connect.tcl
 STAMP_INPUTS_finish = $(BACKEND_FINISH)
 
@@ -78,12 +80,56 @@ $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_2_trunks.odb $(BACKEND
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route
 	$(ORFS_BACKEND) do-5_3_fillcell
 
+# CLOCK TRUNK CLEARANCE
+# The routings after the trunk passes hold the trunks, and the router does
+# not see a wire inside a held trunk's end-of-line keep-out or corner
+# spacing, nor violations between two held trunks. flow/trunk_clear.tcl
+# finds them with a DRC check and routes the other nets out of the way with
+# the trunks held (trunks that meet each other routed freely), in rounds
+# until a check finds none (each round a check session and a routing
+# session). Arguments: the result's stem, the routed database.
+CLEAR_ROUNDS = 1 2 3 4 5 6
+CLEAR_GROW = 0.03
+define trunk_clear_recipe
+	rm -f $(BACKEND_HOME)/objects/$(1)_boxes.txt $(BACKEND_HOME)/objects/$(1)_free.txt $(BACKEND_HOME)/objects/$(1)_*_reroute.txt
+	touch $(BACKEND_HOME)/objects/$(1)_boxes.txt $(BACKEND_HOME)/objects/$(1)_free.txt
+	cp $(BACKEND_RESULTS)/$(2) $(BACKEND_RESULTS)/$(1)_0.odb
+	for round in $(CLEAR_ROUNDS); do \
+		found=$(BACKEND_HOME)/objects/$(1)_found_$$round.txt; \
+		$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_clear.tcl RUN_LOG_NAME_STEM=$(1)_check_$$round \
+			CLEAR_MODE=check CLEAR_ROUND=$$round CLEAR_IN=$(1)_$$((round - 1)).odb CLEAR_GROW=$(CLEAR_GROW) \
+			CLEAR_BOXES=$(BACKEND_HOME)/objects/$(1)_boxes.txt CLEAR_FREE=$(BACKEND_HOME)/objects/$(1)_free.txt \
+			CLEAR_FOUND=$$found || exit 1; \
+		if [ "$$(cut -d' ' -f1 $$found)" = 0 ]; then \
+			cp $(BACKEND_RESULTS)/$(1)_$$((round - 1)).odb $(BACKEND_RESULTS)/$(1).odb; exit 0; \
+		fi; \
+		routed=0; \
+		for attempt in 1 2 3 4; do \
+			log=$(BACKEND_HOME)/logs/$(1)_route_$${round}_$$attempt.log; \
+			$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_clear.tcl RUN_LOG_NAME_STEM=$(1)_route_$${round}_$$attempt \
+				CLEAR_MODE=route CLEAR_ROUND=$$round CLEAR_IN=$(1)_$$((round - 1)).odb \
+				CLEAR_OUT=$(BACKEND_RESULTS)/$(1)_$$round.odb \
+				CLEAR_BOXES=$(BACKEND_HOME)/objects/$(1)_boxes.txt CLEAR_FREE=$(BACKEND_HOME)/objects/$(1)_free.txt \
+				&& { routed=1; break; }; \
+			grep -q "DRT-1231" $$log || exit 1; \
+			sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log \
+				>> $(BACKEND_HOME)/objects/$(1)_$${round}_reroute.txt; \
+		done; \
+		[ $$routed = 1 ] || exit 1; \
+	done; \
+	echo "Clock trunk clearance: markers left after the last round." >&2; \
+	exit 1
+endef
+
+$(BACKEND_RESULTS)/5_3_clear.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_STAMPS)/clear.sha256
+	$(call trunk_clear_recipe,5_3_clear,5_3_fillcell.odb)
+
 # POST-ROUTE REPAIR
 # flow/eco_parasitics.tcl extracts the routed and filled database,
 # flow/eco_swap.tcl swaps thresholds with every wire kept, flow/eco.tcl
 # repairs the rest against those parasitics, and flow/eco_route.tcl routes
 # what the repair changed into 5_5_eco_route.odb.
-$(BACKEND_RESULTS)/5_4_eco_repaired.odb: $(BACKEND_RESULTS)/5_3_fillcell.odb $(BACKEND_STAMPS)/eco.sha256
+$(BACKEND_RESULTS)/5_4_eco_repaired.odb: $(BACKEND_RESULTS)/5_3_clear.odb $(BACKEND_STAMPS)/eco.sha256
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_parasitics.tcl RUN_LOG_NAME_STEM=5_4_eco_parasitics
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_eco_swap
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
@@ -121,7 +167,10 @@ $(BACKEND_RESULTS)/5_7_eco_route.odb: $(BACKEND_RESULTS)/5_6_eco_repaired.odb $(
 
 # flow/supply_connect.tcl ties the supply pins of the cells that the repair
 # marked do-not-touch, which global_connect passes over.
-$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_7_eco_route.odb $(BACKEND_STAMPS)/supply.sha256
+$(BACKEND_RESULTS)/5_7_clear.odb: $(BACKEND_RESULTS)/5_7_eco_route.odb $(BACKEND_STAMPS)/clear.sha256
+	$(call trunk_clear_recipe,5_7_clear,5_7_eco_route.odb)
+
+$(BACKEND_RESULTS)/5_route.odb: $(BACKEND_RESULTS)/5_7_clear.odb $(BACKEND_STAMPS)/supply.sha256
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/supply_connect.tcl RUN_LOG_NAME_STEM=5_8_supply_connect
 	cp $(BACKEND_RESULTS)/5_1_grt.sdc $(BACKEND_RESULTS)/5_route.sdc
 

@@ -1,7 +1,7 @@
 # PARASITICS OF THE ROUTED DATABASE
 # Writes 5_4_eco_before.spef for eco.tcl and writes no database.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_3_clear.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_extract.tcl]
 extract_and_read 5_4_eco_before

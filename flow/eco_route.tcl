@@ -42,18 +42,23 @@ if { [file exists $retry_pins] } {
 }
 
 # DETAILED ROUTING
-# The clock trunks are not held here, although this routing may move them
-# off M6 and M7: the main routing holds them as special wiring, and the
-# detailed router then leaves spacing and end-of-line violations between
-# them and other nets that it does not count (90 in one 20 x 30 um box of
-# the main-routed database of 23fdd47 and of dcd6fc7, by a DRC check of
-# that database). This routing, with the trunks as routed signal nets,
-# repairs them. Holding the trunks here too (dcd6fc7) left 488 of them for
-# sign-off's routing check.
+# The clock trunks that kept their wires through the repair are held
+# (flow/trunk_hold.tcl), since the router otherwise moves them: on the
+# routed database of 23fdd47 the first pass's routing took eight trunks off
+# M6 and M7 (11 segments) while it repaired violations against them. The
+# router does not count a wire inside a held trunk's end-of-line keep-out
+# or corner spacing (488 such violations reached sign-off on dcd6fc7), so
+# the clearance after the last repair pass (flow/trunk_clear.tcl) moves
+# those wires. A trunk whose wire the repair removed is routed freely.
 source [file join [file dirname [info script]] reserved_check.tcl]
+source [file join [file dirname [info script]] trunk_hold.tcl]
+set trunks [lmap net [trunk_nets $block] { if { [$net getWire] == "NULL" } continue else { set net } }]
+set held [trunk_hold $trunks]
+utl::info FLW 806 "$held clock trunk nets held for the routing after the repair."
 detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $route_out]_drc.rpt \
   -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
+trunk_release $trunks
 if { $violations > 0 } {
   utl::error FLW 741 "$violations routing violations after the repair."
 }

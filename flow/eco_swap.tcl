@@ -4,10 +4,10 @@
 # so the routed wires stay and the extracted parasitics still hold. The
 # post-route repair swaps first, in a session of its own whose incremental
 # global route is never ended: ending it removes the wires of every net that
-# it marked dirty. The first pass reads 5_3_fillcell.odb and writes
+# it marked dirty. The first pass reads 5_3_clear.odb and writes
 # 5_4_eco_swapped.odb; the make rules name the files of the second.
 source $::env(SCRIPTS_DIR)/load.tcl
-set swap_in [expr { [info exists ::env(ECO_SWAP_IN)] ? $::env(ECO_SWAP_IN) : "5_3_fillcell.odb" }]
+set swap_in [expr { [info exists ::env(ECO_SWAP_IN)] ? $::env(ECO_SWAP_IN) : "5_3_clear.odb" }]
 set swap_spef [expr { [info exists ::env(ECO_SWAP_SPEF)] ? $::env(ECO_SWAP_SPEF) : "5_4_eco_before" }]
 set swap_out [expr { [info exists ::env(ECO_SWAP_OUT)] ? $::env(ECO_SWAP_OUT) : "5_4_eco_swapped.odb" }]
 load_design $swap_in 5_1_grt.sdc
