@@ -1,15 +1,17 @@
 # CLOCK TRUNK CLEARANCE
 # The detailed router moves the wires of every routed signal net, the clock
 # trunks too, so the routings that follow the trunk passes hold the trunks as
-# special wiring (flow/trunk_hold.tcl). To the router's rule checks a held
-# trunk is a fixed shape, and the end-of-line, end-of-line keep-out and
-# corner spacing checks start only from the edges and corners of shapes that
-# it may move: a signal wire inside the keep-out of a held trunk's line end
-# or corner is never counted. A DRC check of the main-routed database of
-# dcd6fc7 (drt::check_drc, trunks as routed nets) found 450 such markers
-# where the router had reported none; with the trunks held in the same
-# database the check found none of them. Routing after the repair with the
-# trunks free repairs them but moves trunks off M6 and M7.
+# special wiring (flow/trunk_hold.tcl), which the router reads as fixed
+# shapes. Its rule checks then report no violation between a held trunk and
+# another net: on one 20 x 30 um box of the main-routed database of dcd6fc7,
+# drt::check_drc found 78 markers between a trunk and another net with the
+# trunks as routed nets and none with the trunks held (held with their pins
+# kept, with the signal type POWER or SIGNAL, or copied to a special net of
+# their own: none either). Over the whole die the check finds 490 such
+# markers there (end-of-line keep-out, end-of-line spacing, corner spacing
+# and spacing, on M2 and M4 to M6) where the router reported none. The
+# routing after the repair, with the trunks free, repaired them on 23fdd47
+# and 5bbd1b2, but moved trunks off M6 and M7.
 #
 # This step clears them without moving a trunk, in rounds, each round two
 # OpenROAD sessions (the router keeps the design that it read first in a
@@ -20,17 +22,18 @@
 #   adds its box, grown by CLEAR_GROW um, to the keep-out list CLEAR_BOXES,
 #   which grows from round to round, so that a wire once moved does not
 #   come back. A marker between two trunks and no other net (the trunk
-#   passes hold the other trunks as well) adds both trunks to the list
-#   CLEAR_FREE. A marker that names one trunk alone is listed and left: no
-#   other net can move for it, and sign-off's routing check listed none of
-#   the 40 that this check finds on the main-routed database of dcd6fc7
-#   (its report names two nets for each of its 488 violations).
+#   passes hold the other trunks as well) adds the one with fewer pins to
+#   the list CLEAR_FREE. A marker that names one trunk alone is listed and left: no
+#   other net can move for it, and sign-off's routing check on routed 10
+#   (dcd6fc7) listed none of the 34 that this check finds on its
+#   main-routed database (its report names two nets for each of its 488
+#   violations).
 # - route (CLEAR_MODE=route): every box of the list becomes a routing
-#   obstruction on its layer, every trunk except those of CLEAR_FREE is
-#   held, and detailed_route repairs the wires that now cross an obstruction
-#   and the violations between the free trunks; then the obstructions go and
-#   the trunks are released. A free trunk may leave M6 and M7 here, which
-#   the rule report counts.
+#   obstruction on its layer, except the boxes at a free trunk, every trunk
+#   except those of CLEAR_FREE is held, and detailed_route repairs the wires
+#   that now cross an obstruction and the violations at the free trunks;
+#   then the obstructions go and the trunks are released. A free trunk may
+#   leave M6 and M7 here, which the rule report counts.
 #
 # The make rule runs rounds until a check finds no marker between a trunk
 # and another net and none between two trunks, and fails after
@@ -94,10 +97,16 @@ if { $::env(CLEAR_MODE) == "check" } {
       [expr { [ord::microns_to_dbu $x1] + $grow }] [expr { [ord::microns_to_dbu $y1] + $grow }]]
     set where "$type [string trim $srcs] $layer ($x0, $y0) - ($x1, $y1)"
     if { $others > 0 } {
-      lappend boxes $box
+      lappend boxes [concat $box $on_trunks]
     } elseif { [llength $on_trunks] > 1 } {
       lappend pairs $where
-      lappend free {*}$on_trunks
+      # The trunk with fewer pins goes free.
+      set pins {}
+      foreach name $on_trunks {
+        set net [$block findNet $name]
+        lappend pins [list [llength [$net getITerms]] $name]
+      }
+      lappend free [lindex [lsort -index 0 -integer [lsort -index 1 $pins]] 0 1]
     } else {
       lappend alone $where
     }
@@ -116,7 +125,10 @@ if { $::env(CLEAR_MODE) == "check" } {
   }
   close $file
   foreach pair $pairs {
-    utl::info FLW 812 "Round $round: marker between two trunks, both routed freely next: $pair"
+    utl::info FLW 812 "Round $round: marker between two trunks: $pair"
+  }
+  foreach name [lsort -unique $free] {
+    utl::info FLW 809 "Round $round: $name routed freely from the next routing on."
   }
   foreach marker $alone {
     utl::warn FLW 819 "Round $round: marker on one trunk alone, left: $marker"
@@ -129,9 +141,34 @@ if { $::env(CLEAR_MODE) == "check" } {
 }
 
 # ROUTE: keep-out obstructions, trunks held
+set free [dict create]
+set file [open $::env(CLEAR_FREE)]
+foreach name [split [string trim [read $file]] "\n"] {
+  if { $name != "" } {
+    dict set free $name 1
+  }
+}
+close $file
+# A box at a free trunk is left out: an obstruction over a trunk that the
+# router may move drives that trunk away from it, and the router sees the
+# free trunk's violations itself.
 set file [open $::env(CLEAR_BOXES)]
 set obstructions {}
+set skipped 0
 foreach line [split [string trim [read $file]] "\n"] {
+  if { $line == "" } {
+    continue
+  }
+  set at_free 0
+  foreach name [lrange $line 5 end] {
+    if { [dict exists $free $name] } {
+      set at_free 1
+    }
+  }
+  if { $at_free } {
+    incr skipped
+    continue
+  }
   lassign $line name x0 y0 x1 y1
   set layer [$tech findLayer $name]
   if { $layer == "NULL" } {
@@ -161,19 +198,11 @@ if { [file exists $retry_pins] } {
   close $file
 }
 
-set free [dict create]
-set file [open $::env(CLEAR_FREE)]
-foreach name [split [string trim [read $file]] "\n"] {
-  if { $name != "" } {
-    dict set free $name 1
-  }
-}
-close $file
 set held_nets [lmap net $trunks {
   if { [$net getWire] == "NULL" || [dict exists $free [$net getName]] } continue else { set net }
 }]
 set held [trunk_hold $held_nets]
-utl::info FLW 817 "Round $round: [llength $obstructions] keep-out obstructions, $held of [llength $trunks] clock trunk nets held, [dict size $free] routed freely."
+utl::info FLW 817 "Round $round: [llength $obstructions] keep-out obstructions ($skipped at free trunks left out), $held of [llength $trunks] clock trunk nets held, [dict size $free] routed freely."
 detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname [file tail $::env(CLEAR_OUT)]]_drc.rpt \
   -droute_end_iter 64 -verbose 1
 set violations [detailed_route_num_drvs]
