@@ -1255,11 +1255,15 @@ Physical rules
   only their own pins' windows open and every other trunk held as fixed
   special wiring, and the main detailed routing holds every trunk the same
   way (run records *Clock trunks and scan order* and *Clock trunks in
-  passes, held through the main routing*). The router does not count the
-  spacing violations that it leaves against held trunks; the routing after
-  the post-route repair reads the trunks as routed nets and repairs them,
-  and may move a trunk off M6 and M7 as it does (run record *Capture
-  registers in the threshold swaps, and trunks held after the repair*).
+  passes, held through the main routing*). The routings after the
+  post-route repair hold the trunks the same way. The router reports no
+  violation between a held trunk and another net, so after the main
+  routing and after the last repair routing a clearance step checks the
+  database with the trunks as routed nets (``drt::check_drc``) and routes
+  the other nets' wires out of each marker's box with every trunk held, in
+  rounds until the check finds none; of two trunks that meet, the one with
+  fewer pins is routed freely there (run record *Clock trunk clearance with
+  the trunks held*).
 - Scan flip-flops and cells with four or more inputs get one site of
   placement padding on each side. The masters are found by a query of the
   libraries.
@@ -1449,41 +1453,52 @@ Sizes and margins
 Known weaknesses
 ----------------
 
-Repair trial 3 (flow of 5bbd1b2, RTL of d0728ce) is the layout of the
-present flow, built from routed 10's build folder from the repair routing
-on; routed 10 (dcd6fc7) is the last layout built from an empty build
-folder, and routed 8 (fc43a2b) is release 1.0. The first three items hold
-for repair trial 3; the rest were read on routed 8 and name it.
+The clearance trial (flow of 0f48e70, RTL of d0728ce) is the layout of
+the present flow, built from routed 10's build folder from the clearance
+after the main routing on; routed 10 (dcd6fc7) is the last layout built
+from an empty build folder, and routed 8 (fc43a2b) is release 1.0. The
+first four items hold for the clearance trial; the rest were read on
+routed 8 and name it.
 
-- Setup is met by 5.1 ps at SS on repair trial 3 (``heap/level3_take_entry[3]`` from
-  ``heap/u_level4/outcome_entry_first[0][3]``),
-  the repair's margin of 5 ps. From dcd6fc7 on, a scan flip-flop that
-  still misses that margin after the threshold swaps takes the SLVT view
-  as its capture register: ``heap/level3_take_child[0]`` in the first
-  repair pass and ``[2]`` and ``[3]`` in the second. Routed 9 missed by
-  2.05 ps on ``level3_take_child[0]``, whose capture flip-flop had stayed
-  LVT. Neither repair trial 3 nor routed 10 has a ``setup_clock_delay_*``
-  buffer (six on routed 9); ``make clock-delays`` lists their one clock
-  delay buffer, ``port_clock_delay_016262`` (Port skew, below), with the
-  paths on both sides at SS and FF.
+- Setup is met by 1.8 ps at SS on the clearance trial, below the
+  repair's margin of 5 ps: the path from the input ``results_tready``
+  (its budget taken at a clock pin of 454 ps latency) through
+  ``drain/place10698`` (``BUFx10``, 112 loads, 168 ps of slew) to
+  ``drain/spare_entry[31]``. Repair trial 3 met setup by 5.1 ps
+  (``heap/level3_take_entry[3]``), and this path was not among its worst.
+  Whether the flow's timer saw the path under its margin after the repair
+  was not read; the clearance of the main routing had moved wires near 201
+  nets before the repair. From dcd6fc7 on, a scan flip-flop that still
+  misses the repair's margin after the threshold swaps takes the SLVT view
+  as its capture register (``heap/level3_take_child[0]`` in the first
+  repair pass of the clearance trial). Neither the clearance trial, repair
+  trial 3 nor routed 10 has a ``setup_clock_delay_*`` buffer (six on
+  routed 9); ``make clock-delays`` lists their one clock delay buffer,
+  ``port_clock_delay_016262`` (Port skew, below), with the paths on both
+  sides at SS and FF.
 - The requirement that clock trunks route only on M6 and M7 is not met: the
-  rule report counts 11 clock trunk wire segments off M6 and M7 beyond the
-  1 um pin allowance on repair trial 3, the same as on routed 9 (206 on
-  routed 8). The trunk passes and the main routing leave none; the routing
-  after the first post-route repair pass moves eight trunks off M6 and M7. The item
-  stands in ``signoff/pending``.
-- The detailed router does not count the spacing violations that it leaves
-  against trunks held as special wiring: the main routing ends with 0
-  violations, yet a DRC check of one 20 x 30 um box of its database finds
-  90 markers at trunks. The routing after the first repair pass, which
-  reads the trunks as routed nets, repairs them, and that is where the
-  eight trunks move. Holding the trunks in that routing too (routed 10)
-  kept every trunk on M6 and M7 (rule report 0) but left 488 routing
-  violations to sign-off. Which of the router's checks passes over held
-  wiring was not found. The trunk passes hold the other trunks in the same
-  way; whether they leave such violations before the main routing was not
-  read. The trunk passes of routed 10 needed 18 of the 29 later passes that
-  the flow allows (the last with work was pass 19).
+  rule report counts 1 clock trunk wire segment off M6 and M7 beyond the 1
+  um pin allowance on the clearance trial (11 on repair trial 3 and routed
+  9, 206 on routed 8): a 0.72 um M3 segment of ``clock_balance_256_net``.
+  The trunk passes route a few trunks at a time with the others held, and
+  the router does not report violations against held wiring, so they left
+  two pairs of trunks in violation of each other (``clock_balance_256_net``
+  with ``clknet_0_heap/level2_node[4].entry_clk`` on M4,
+  ``clock_balance_133_net`` with ``clknet_leaf_5_core_clk`` on M6). The
+  clearance routed one trunk of each pair freely, and the first one left M6
+  and M7. The item stands in ``signoff/pending``.
+- The clearance rests on ``drt::check_drc``, the router's own checks, with
+  the trunks as routed nets; sign-off's routing check agreed with it on
+  routed 10 (488 violations there, 490 markers between trunks and other
+  nets in the check of its main routing). The check also reports about
+  1,030 markers that name no trunk and 34 on one trunk alone, which
+  sign-off's routing check does not report; the clearance leaves them.
+  A whole-die check takes about 2 min at 12 threads and the clearance's
+  sessions reach 38.6 GB at most, so the flow needs a machine of about 48
+  GB.
+- Only the stages from the clearance on have run the present flow: the
+  clearance trial is routed 10's build restarted there, not a build from an
+  empty build folder.
 
 The items below were read on routed 8 (flow of fc43a2b), from its sign-off
 run unless stated.
@@ -1511,12 +1526,13 @@ run unless stated.
   +174.3 ps of setup (to level 5 ``outcome_entry_first``) and +47.5 ps of
   hold (to ``scan_out[11]``). These four figures are from the flow's
   timer on routed 8 with sign-off's SS and FF parasitics, the worst of the
-  two corners. On repair trial 3 the same buffer, read by ``make
+  two corners. On the clearance trial the same buffer, read by ``make
   clock-delays`` with sign-off's parasitics in the functional mode: into
-  the register +84.2 ps of setup at SS (from ``heap/clear_busy``) and
+  the register +84.0 ps of setup at SS (from ``heap/clear_busy``) and
   +13.3 ps of hold at FF (the scan link from ``node[3].stored[24]``); out
-  of it +177.0 ps of setup at SS (to level 5 ``outcome_entry_first``) and
-  +45.9 ps of hold at FF (to ``scan_out[11]``).
+  of it +177.2 ps of setup at SS (to level 5 ``outcome_entry_first``) and
+  +45.9 ps of hold at FF (to ``scan_out[11]``); on repair trial 3, +84.2,
+  +13.3, +177.0 and +45.9 ps.
 - Slew is met by 2.0 ps at SS (``heap/u_level3/bank[0].wide.u_sram/place10559/A`` at 318.0 ps). The
   slew step of the second repair pass acts only on nets over the limit, so
   pins just under it keep no margin. Its new buffers are timed with no wire

@@ -444,3 +444,13 @@ the repair of that stage.
      - 0 (both repair routes); sign-off routing and drc passed; rule report 11
      - 62,962 placed, 8,830
      - 16_capture_registers_and_held_trunks.rst
+   * - clearance trial
+     - d0728ce, 0f48e70 flow (clearance after the main routing and after the last repair routing, trunks held in the repair routings) from routed 10's main routing
+     - GDS, whole sign-off (``--record``: SIGNOFF PASS, 28 passed), own checks (rule report 1)
+     - +1.8 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, SS)
+     - 0
+     - 0 (every clearance and repair routing); clearance checks 490, 14, 1, 0 after the main routing and 7, 1, 0 after the repair; sign-off routing and drc passed; rule report 1
+     - 62,957 placed, 8,829
+     - 17_trunk_clearance.rst
