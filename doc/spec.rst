@@ -1255,8 +1255,11 @@ Physical rules
   only their own pins' windows open and every other trunk held as fixed
   special wiring, and the main detailed routing holds every trunk the same
   way (run records *Clock trunks and scan order* and *Clock trunks in
-  passes, held through the main routing*). The routings after the
-  post-route repair hold the trunks the same way. The router reports no
+  passes, held through the main routing*). After the passes, a DRC check
+  of the trunks' database marks one trunk of each pair of trunks in
+  violation of each other for one more pass, since no pass sees a
+  violation against a held trunk. The routings after the post-route repair
+  hold the trunks the same way. The router reports no
   violation between a held trunk and another net, so after the main
   routing and after the last repair routing a clearance step checks the
   database with the trunks as routed nets (``drt::check_drc``) and routes
@@ -1496,9 +1499,12 @@ routed 8 and name it.
   A whole-die check takes about 2 min at 12 threads and the clearance's
   sessions reach 38.6 GB at most, so the flow needs a machine of about 48
   GB.
-- Only the stages from the clearance on have run the present flow: the
+- Only the stages from the clearance on have run the flow of 0f48e70: the
   clearance trial is routed 10's build restarted there, not a build from an
-  empty build folder.
+  empty build folder. The check between trunks after the trunk passes,
+  added after it, was tried on routed 10's trunk database alone (two pairs
+  found and rerouted on M6 and M7 in one pass, none found after); no layout
+  has been built with it.
 
 The items below were read on routed 8 (flow of fc43a2b), from its sign-off
 run unless stated.

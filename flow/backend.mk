@@ -22,7 +22,7 @@ BACKEND_RUN = $(ORFS_BACKEND) SHELL=/bin/bash .SHELLFLAGS="-o pipefail -c" run
 BACKEND_CTS = $(FLOW_ROOT)/flow/config.mk $(FLOW_ROOT)/flow/config_backend.mk $(FLOW_SDC) \
 	$(addprefix $(FLOW_ROOT)/flow/,cts.tcl post_cts.tcl sram_clocks.tcl scan_order.tcl padding.tcl)
 BACKEND_GRT = $(addprefix $(FLOW_ROOT)/flow/,route.tcl routing_layers.tcl clock_leaves.tcl port_buffers.tcl global_routed.tcl reserved_check.tcl)
-BACKEND_TRUNKS = $(addprefix $(FLOW_ROOT)/flow/,trunk_route.tcl trunk_pass.tcl trunk_hold.tcl reserved_check.tcl)
+BACKEND_TRUNKS = $(addprefix $(FLOW_ROOT)/flow/,trunk_route.tcl trunk_pass.tcl trunk_check.tcl trunk_hold.tcl reserved_check.tcl)
 BACKEND_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,detail_route.tcl trunk_hold.tcl reserved_check.tcl)
 BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco_parasitics.tcl eco_swap.tcl eco.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
 BACKEND_ECO_SKEW = $(addprefix $(FLOW_ROOT)/flow/,eco_swap.tcl eco_skew.tcl eco_slew.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
@@ -66,7 +66,12 @@ $(BACKEND_RESULTS)/5_1_grt.odb: $(BACKEND_RESULTS)/4_cts.odb $(BACKEND_STAMPS)/g
 # passes of their own (each pass an OpenROAD session, since the router reads
 # the design once a session), then everything else. A pass with nothing to
 # route copies its input (about 20 s). Routed 9 had work up to pass 19.
+# After the passes, flow/trunk_check.tcl looks for violations between two
+# trunks, which no pass sees, and marks one trunk of each pair for another
+# pass, up to TRUNK_CHECKS times; a pair still left after that is routed
+# freely by the main routing (property trunk_violation) and the clearance.
 TRUNK_PASSES = $(shell seq 2 30)
+TRUNK_CHECKS = 1 2 3 4 5
 $(BACKEND_RESULTS)/5_2_trunks.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_STAMPS)/trunks.sha256
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_route.tcl RUN_LOG_NAME_STEM=5_2_trunks_1
 	set -e; for pass in $(TRUNK_PASSES); do \
@@ -74,7 +79,21 @@ $(BACKEND_RESULTS)/5_2_trunks.odb: $(BACKEND_RESULTS)/5_1_grt.odb $(BACKEND_STAM
 	    TRUNK_PASS=$$pass TRUNK_PASS_IN=5_2_trunks_$$((pass - 1)).odb \
 	    TRUNK_PASS_OUT=$(BACKEND_RESULTS)/5_2_trunks_$$pass.odb TRUNK_ZONE=0 TRUNK_REACH=0.9; \
 	done
-	cp $(BACKEND_RESULTS)/5_2_trunks_$(lastword $(TRUNK_PASSES)).odb $@
+	cp $(BACKEND_RESULTS)/5_2_trunks_$(lastword $(TRUNK_PASSES)).odb $(BACKEND_RESULTS)/5_2_trunks_c0.odb
+	set -e; for round in $(TRUNK_CHECKS); do \
+	  found=$(BACKEND_HOME)/objects/5_2_trunks_check_$$round.txt; \
+	  $(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_check.tcl RUN_LOG_NAME_STEM=5_2_trunks_check_$$round \
+	    TRUNK_CHECK_IN=5_2_trunks_c$$((round - 1)).odb TRUNK_CHECK_OUT=$(BACKEND_RESULTS)/5_2_trunks_m$$round.odb \
+	    TRUNK_CHECK_FOUND=$$found; \
+	  if [ "$$(cat $$found)" = 0 ]; then \
+	    cp $(BACKEND_RESULTS)/5_2_trunks_c$$((round - 1)).odb $@; exit 0; \
+	  fi; \
+	  $(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_pass.tcl RUN_LOG_NAME_STEM=5_2_trunks_$$((30 + round)) \
+	    TRUNK_PASS=$$((30 + round)) TRUNK_PASS_IN=5_2_trunks_m$$round.odb \
+	    TRUNK_PASS_OUT=$(BACKEND_RESULTS)/5_2_trunks_c$$round.odb TRUNK_ZONE=0 TRUNK_REACH=0.9; \
+	done; \
+	echo "Trunk check: pairs of trunks may be left after the last check round; the main routing routes them freely." >&2; \
+	cp $(BACKEND_RESULTS)/5_2_trunks_c$(lastword $(TRUNK_CHECKS)).odb $@
 
 $(BACKEND_RESULTS)/5_3_fillcell.odb: $(BACKEND_RESULTS)/5_2_trunks.odb $(BACKEND_STAMPS)/route.sha256
 	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/detail_route.tcl RUN_LOG_NAME_STEM=5_2_route

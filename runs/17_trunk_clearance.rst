@@ -286,15 +286,45 @@ The clearance step also fails as it should on a bad input: a keep-out
 list that names a layer ``M99`` stops the routing session with
 ``[ERROR FLW-0814] Unknown layer M99``.
 
-What is left
-------------
+Pairs of trunks at the trunk stage
+----------------------------------
 
 The one segment comes from a violation between two trunks that the trunk
 passes left (each pass holds the trunks that it does not route, and the
 router does not report a violation against held wiring), and that the
-clearance repaired by moving one of the trunks freely, with no window.
-Repairing such pairs inside the trunk passes, where a rerouted trunk keeps
-to M6 and M7 outside its pin windows, is the next step: a DRC check of the
-trunks' database after the passes, and another pass for one trunk of each
-pair. It is not part of this flow, and no build from an empty build folder
-has run the clearance.
+clearance repaired by moving one trunk freely, with no window. A further
+step now repairs such pairs inside the trunk stage, where a rerouted trunk
+keeps to M6 and M7 outside its pin windows: after the 30 passes,
+``flow/trunk_check.tcl`` checks the trunks' database with
+``drt::check_drc`` (all trunks as routed nets, no other net routed yet) and
+gives the trunk with fewer pins of each pair the property
+``trunk_violation``; another trunk pass (31, 32, ...) routes it again, and
+the check repeats, up to five rounds. A pair left after that is routed
+freely by the main routing and the clearance, as before.
+
+Tried on routed 10's trunk database (``5_2_trunks.odb``, the output of its
+30 passes), each step an OpenROAD session of its own:
+
+::
+
+   check 1:  [INFO FLW-0824] 38 markers, 6 between two trunks alone; 2 trunks marked for another pass.
+             (clock_balance_256_net against clknet_0_heap/level2_node[4].entry_clk on M4,
+              clock_balance_133_net against clknet_leaf_5_core_clk on M6)
+   pass 31:  [INFO FLW-0801] Pass 31: 2 nets routed, 2 - 2 wait; 818 trunks held, 224257 other pins detached, 4 pin windows, 52 obstructions on M2 to M5.
+             [INFO FLW-0802] Pass 31: 0 routing violations on 0 nets; of the 2 nets routed, 0 unrouted and 0 segments off M6 and M7.
+   check 2:  [INFO FLW-0824] 32 markers, 0 between two trunks alone; 0 trunks marked for another pass.
+
+Each check took about 3 min at 8 to 12 threads and reached about 28 GB.
+The step (``make`` rule of ``5_2_trunks.odb``) is in the flow from the
+commit after this record's trial; no layout has been built with it, so the
+rule report of 0 that it should allow is not measured. Its failure paths
+(an unread line or marker in the check's report, FLW-0821 and FLW-0822)
+were not exercised.
+
+What is left
+------------
+
+A build of the present flow from an empty build folder, which would run
+the trunk check, the clearance and the held repair routings together and
+measure the rule report, setup and the sign-off run on one layout; and the
+setup margin of the input path from ``results_tready`` (+1.8 ps at SS).

@@ -40,8 +40,16 @@ clearance: rule report 0, 0, 0, but sign-off's routing check failed on
 markers beside them (SIGNOFF FAIL, 26 passed). Repair trial 3 (5bbd1b2) freed the trunks in the
 routing after the repair: SIGNOFF PASS, rule report 11.
 
-No layout of the flow of 0f48e70 has been built from an empty build
-folder yet. The picture above is the clearance trial's final database.
+The present flow adds one step to the flow of 0f48e70: after the trunk
+passes, a DRC check of the trunks' database (`flow/trunk_check.tcl`)
+marks one trunk of each pair of trunks in violation of each other for
+another pass, which keeps it on M6 and M7 outside its pin windows. On
+routed 10's trunk database it found the two pairs that the clearance had
+freed, one more pass routed both trunks with 0 violations and 0 segments
+off M6 and M7, and a second check found no pair. No layout has been built
+with it, and no layout of the flow of 0f48e70 or later has been built from
+an empty build folder. The picture above is the clearance trial's final
+database.
 
 Release 1.0 is fc43a2b (routed 8): `signoff run --release` on it ended
 SIGNOFF PASS with 29 checks passed, with the rule report at 206 (below).
@@ -106,11 +114,11 @@ Open, in `signoff/pending` with figure and cause: the rule report's clock
 trunk segments off M6 and M7 (1 on the clearance trial, 11 on repair
 trial 3 and on routed 9, 206 on routed 8). The one segment comes from a
 violation between two trunks that the trunk passes left against held
-wiring; the clearance repaired it by moving one trunk freely. Repairing
-such pairs inside the trunk passes is the next step (run record *Clock
-trunk clearance with the trunks held*, What is left). Also open: a build
-of the present flow from an empty build folder; setup at SS holds by 1.8
-ps only. No bench item is pending, so there is no `tb/pending`. What is
+wiring; the clearance repaired it by moving one trunk freely. The present
+flow repairs such pairs inside the trunk stage (tried on routed 10's trunk
+database only; run record *Clock trunk clearance with the trunks held*).
+Also open: a build of the present flow from an empty build folder; setup
+at SS holds by 1.8 ps only. No bench item is pending, so there is no `tb/pending`. What is
 weak but met, and what is not simulated, is in the specification's
 section *Known weaknesses*.
 
