@@ -321,6 +321,33 @@ rule report of 0 that it should allow is not measured. Its failure paths
 (an unread line or marker in the check's report, FLW-0821 and FLW-0822)
 were not exercised.
 
+Trunk check ahead of the main routing and the clearance
+--------------------------------------------------------
+
+A probe after the trunk check's commit (fd765fc), not a build of record:
+routed 10's build folder, with ``5_2_trunks.odb`` replaced by pass 31's
+output of the trial above, then ``make -o 5_2_trunks.odb 5_3_clear.odb
+BACKEND_CORES=12`` (main routing, fill and the clearance after it, flow of
+fd765fc). The repair, the second clearance and sign-off were not run on it.
+
+::
+
+   main routing:  [INFO FLW-0804] 820 of 820 clock trunk nets held for the main routing.
+                  [INFO DRT-0199]   Number of violations = 0.   (last iteration)
+   clearance:     [INFO FLW-0813] Round 1: 1537 markers in all, 445 between a clock trunk and another net, 0 between two trunks, 34 on one trunk alone.
+                  [INFO FLW-0817] Round 1: 445 keep-out obstructions (0 at free trunks left out), 820 of 820 clock trunk nets held, 0 routed freely.
+                  [INFO FLW-0813] Round 2: 1128 markers in all, 20 between a clock trunk and another net, 0 between two trunks, 34 on one trunk alone.
+                  [INFO FLW-0813] Round 3: 1112 markers in all, 4 between a clock trunk and another net, 0 between two trunks, 34 on one trunk alone.
+                  [INFO FLW-0813] Round 4: 1108 markers in all, 0 between a clock trunk and another net, 0 between two trunks, 34 on one trunk alone.
+
+The rule report read 0, 0, 0 on the main routing (``5_2_route.odb``) and
+on the clearance's output (``5_3_clear.odb``): no trunk was freed, since
+the trunk check had left no pair. The first routing session of round 1 ran
+through without DRT-1231 this time. The main routing took about 35 min and
+the clearance about 60 min at 12 threads. The repair routings hold every
+trunk, so the repair and the second clearance should keep the count at 0;
+that was not run on this probe.
+
 What is left
 ------------
 
