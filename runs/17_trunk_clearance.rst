@@ -317,9 +317,24 @@ Tried on routed 10's trunk database (``5_2_trunks.odb``, the output of its
 Each check took about 3 min at 8 to 12 threads and reached about 28 GB.
 The step (``make`` rule of ``5_2_trunks.odb``) is in the flow from the
 commit after this record's trial; no layout has been built with it, so the
-rule report of 0 that it should allow is not measured. Its failure paths
-(an unread line or marker in the check's report, FLW-0821 and FLW-0822)
-were not exercised.
+rule report of 0 that it should allow is not measured.
+
+Its failure paths are tested by ``flow/tests/trunk_check_bad_report.sh
+RESULTS_DIR WORK_DIR``, which runs the step with ``drt::check_drc``
+replaced by a copy of a written report, once with a line that belongs to
+no marker and once with a marker whose box names no layer. On the trunk
+database of the probe below (trial13's ``5_2_trunks.odb``):
+
+::
+
+   PASS unread_line: failed with [ERROR FLW-0821] Unread line 4 of .../reports/5_2_trunks_check.rpt: Markers left: 1
+   PASS unread_marker: failed with [ERROR FLW-0822] Unread marker in .../reports/5_2_trunks_check.rpt after line 1: violation type: Metal Spacing
+
+The test itself fails as it should when the first report is a readable
+one (pass 31's check report of the trial above in its place, in a copy of
+``flow/``): ``FAIL unread_line: exit 0, no FLW-0821 ...``, exit 1, the step
+having read it (``[INFO FLW-0824] 32 markers, 0 between two trunks
+alone``).
 
 Trunk check ahead of the main routing and the clearance
 --------------------------------------------------------
