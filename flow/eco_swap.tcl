@@ -63,7 +63,28 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 751 "[expr { [llength $held_wires] / 2 }] wires held during the swaps."
+# A cell whose views are all barred by DONT_USE_CELLS (*x1p*, *xp*: the hold
+# buffers HB*xp67 that the hold repairs free for themselves) has no threshold
+# twin to go to. On the layout of fd765fc the second pass's swaps replaced
+# the hold buffer hold16312 (HB4xp67_ASAP7_75t_L) by BUFx4_ASAP7_75t_SL, a
+# cell with other pins and outline, and the check below stopped the flow
+# (FLW-0747). Such cells are held do-not-touch during the swaps, and only
+# those that were not do-not-touch already are released after them.
+set barred {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$master getName]
+  if { [$master getType] == "CORE" && ![$inst isDoNotTouch] \
+      && ([string match *x1p*_ASAP7* $name] || [string match *xp*_ASAP7* $name]) } {
+    $inst setDoNotTouch 1
+    lappend barred $inst
+  }
+}
+utl::info FLW 768 "[llength $barred] cells without a threshold twin held during the swaps."
 repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -skip_pin_swap -skip_last_gasp -verbose
+foreach inst $barred {
+  $inst setDoNotTouch 0
+}
 
 # CAPTURE REGISTERS
 # The swaps above change the cells that drive a failing path, never the
