@@ -1456,11 +1456,13 @@ Sizes and margins
 Known weaknesses
 ----------------
 
-The clearance trial (flow of 0f48e70, RTL of d0728ce) is the layout of
-the present flow, built from routed 10's build folder from the clearance
-after the main routing on; routed 10 (dcd6fc7) is the last layout built
-from an empty build folder, and routed 8 (fc43a2b) is release 1.0. The
-first four items hold for the clearance trial; the rest were read on
+The clearance trial (flow of 0f48e70, RTL of d0728ce) is the last layout
+with a sign-off run, built from routed 10's build folder from the
+clearance after the main routing on; routed 10 (dcd6fc7) is the last
+layout built from an empty build folder that reached sign-off, routed 11
+(fd765fc, then de7a698 from the repair) the first of the present flow,
+and routed 8 (fc43a2b) is release 1.0. The first three items hold for the
+clearance trial, the fourth names routed 11, and the rest were read on
 routed 8 and name it.
 
 - Setup is met by 1.8 ps at SS on the clearance trial, below the
@@ -1499,12 +1501,19 @@ routed 8 and name it.
   A whole-die check takes about 2 min at 12 threads and the clearance's
   sessions reach 38.6 GB at most, so the flow needs a machine of about 48
   GB.
-- Only the stages from the clearance on have run the flow of 0f48e70: the
-  clearance trial is routed 10's build restarted there, not a build from an
-  empty build folder. The check between trunks after the trunk passes,
-  added after it, was tried on routed 10's trunk database alone (two pairs
-  found and rerouted on M6 and M7 in one pass, none found after); no layout
-  has been built with it.
+- No build of the present flow has yet reached sign-off from an empty
+  build folder in one invocation. Routed 11 (from an empty build folder
+  at fd765fc) repeated the trials up to the clearance after the main
+  routing (trunk check: two pairs found and rerouted on M6 and M7 in one
+  pass; clearance: 445, 20, 4, 0 markers, no trunk freed), then stopped
+  in the second repair pass: the threshold swaps replaced the hold buffer
+  ``hold16312`` (``HB4xp67``, LVT) by ``BUFx4`` (SLVT), and the flow's
+  check after the swaps stopped the build (FLW-0747). From de7a698 the
+  swaps hold the cells that have no threshold twin (every view barred by
+  ``DONT_USE_CELLS``); why the resizer took ``BUFx4`` as a threshold view
+  of the hold buffer was not read. The restart of routed 11's build folder
+  from the repair with the fix is recorded in run record *Routed 11: the
+  present flow from an empty build folder*.
 
 The items below were read on routed 8 (flow of fc43a2b), from its sign-off
 run unless stated.

@@ -454,3 +454,13 @@ the repair of that stage.
      - 0 (every clearance and repair routing); clearance checks 490, 14, 1, 0 after the main routing and 7, 1, 0 after the repair; sign-off routing and drc passed; rule report 1
      - 62,957 placed, 8,829
      - 17_trunk_clearance.rst
+   * - routed 11, first attempt
+     - d0728ce, fd765fc flow (trunk check after the trunk passes), ``make signoff`` from an empty build folder
+     - second post-route repair pass: stopped by the check after the threshold swaps (FLW-0747, a hold buffer swapped to ``BUFx4``)
+     - not read (stopped before sign-off)
+     - 
+     - not read
+     - 0
+     - trunk passes 0, main route 0, first repair routing 0; clearance checks 445, 20, 4, 0 after the main routing, no trunk freed
+     - not read
+     - 18_routed_11.rst

@@ -14,51 +14,57 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 
 ## Status
 
-The flow of 0f48e70 (RTL frozen at d0728ce) builds the clearance trial:
-routed 10's build folder (below), restarted by the content stamps at the
-new clock trunk clearance after the main routing (1 h 56 min to GDS; not
-from an empty build folder). The routings after the trunk passes hold the
-trunks as special wiring, and the detailed router reports no violation
-between a held trunk and another net; the clearance finds those with a DRC
-check and moves the other nets' wires out of the way with the trunks held,
-in rounds (490, 14, 1, 0 markers after the main routing; 7, 1, 0 after
-the last repair routing). `signoff run --record` on it in this checkout,
-beside the locked limits, ended `SIGNOFF PASS kayes_topn: 28 passed`
-(`record` is not judged in a recording run). The rule report reads 1, 0,
-0: one 0.72 um M3 segment of `clock_balance_256_net`, which the clearance
-moved freely to repair a violation between two trunks that the trunk
-passes had left; the item stands in `signoff/pending`. Setup at SS is met
-by 1.8 ps (an input path from `results_tready`), less than repair trial
-3's 5.1 ps. Run record *Clock trunk clearance with the trunks held* gives
-the measurements, the step, both versions of it and the trial.
+The present flow (RTL frozen at d0728ce) has been built once from an
+empty build folder, as routed 11, and its sign-off is not finished:
+`make signoff BACKEND_CORES=14` on a clean clone of fd765fc built every
+stage up to the first post-route repair pass and stopped in the second,
+where the threshold swaps replaced a hold buffer by a cell of another
+family and the flow's own check stopped the build (FLW-0747). The fix
+(de7a698) holds the cells that have no threshold twin during the swaps.
+The same build folder, restarted by the content stamps at the first
+repair pass with de7a698, passed both repair passes (6 threshold swaps
+in the second) and had not reached sign-off when this status was
+written. Run record *Routed 11: the present
+flow from an empty build folder* gives the log lines.
+
+On routed 11 the trunk check after the trunk passes found the two pairs of
+trunks in violation of each other and one more pass rerouted them on M6
+and M7; the main routing, with every trunk held, ended with 0 violations;
+the clearance after it moved other nets' wires away from the trunks
+(445, 20, 4, 0 markers between a trunk and another net) with no trunk
+freed. A probe of the same stages on routed 10's build read the rule
+report 0, 0, 0 on the main routing and on the clearance's output (run
+record *Clock trunk clearance with the trunks held*).
+
+The figures below are still those of the clearance trial: routed 10's
+build folder, restarted at the clearance with the flow of 0f48e70 (1 h 56
+min to GDS; not from an empty build folder). `signoff run --record` on it
+in this checkout, beside the locked limits, ended `SIGNOFF PASS
+kayes_topn: 28 passed` (`record` is not judged in a recording run). Its
+rule report reads 1, 0, 0: one 0.72 um M3 segment of
+`clock_balance_256_net`, which that clearance moved freely to repair a
+violation between two trunks that the trunk passes had left (the trunk
+check now repairs such pairs first); the item stands in
+`signoff/pending`. Setup at SS is met by 1.8 ps there (an input path from
+`results_tready`).
 
 Routed 10 is the layout that `make signoff` built from an empty build
 folder on a clean clone of dcd6fc7, in one invocation (3 h 54 min). It
 held the trunks in every routing after the trunk passes with no
 clearance: rule report 0, 0, 0, but sign-off's routing check failed on
 488 violations between trunks and other nets and its drc check on 85
-markers beside them (SIGNOFF FAIL, 26 passed). Repair trial 3 (5bbd1b2) freed the trunks in the
-routing after the repair: SIGNOFF PASS, rule report 11.
-
-The present flow adds one step to the flow of 0f48e70: after the trunk
-passes, a DRC check of the trunks' database (`flow/trunk_check.tcl`)
-marks one trunk of each pair of trunks in violation of each other for
-another pass, which keeps it on M6 and M7 outside its pin windows. On
-routed 10's trunk database it found the two pairs that the clearance had
-freed, one more pass routed both trunks with 0 violations and 0 segments
-off M6 and M7, and a second check found no pair. No layout has been built
-with it, and no layout of the flow of 0f48e70 or later has been built from
-an empty build folder. The picture above is the clearance trial's final
-database.
+markers beside them (SIGNOFF FAIL, 26 passed). Repair trial 3 (5bbd1b2)
+freed the trunks in the routing after the repair: SIGNOFF PASS, rule
+report 11.
 
 Release 1.0 is fc43a2b (routed 8): `signoff run --release` on it ended
 SIGNOFF PASS with 29 checks passed, with the rule report at 206 (below).
 
 The block is not signed off against all its requirements: the trunk rule
 is open on the clearance trial (1 segment), on repair trial 3 and on
-routed 8, and routed 10 fails sign-off's routing and drc checks.
-The specification's section *Known weaknesses* lists what is met with
-little margin or not tested.
+routed 8, routed 10 fails sign-off's routing and drc checks, and routed
+11's sign-off has not run. The specification's section *Known
+weaknesses* lists what is met with little margin or not tested.
 
 The RTL is frozen at d0728ce: `rtl/`, `design.json` and `constraints/` are
 unchanged since then, and an RTL change needs a reason from a report, a
@@ -115,10 +121,13 @@ trunk segments off M6 and M7 (1 on the clearance trial, 11 on repair
 trial 3 and on routed 9, 206 on routed 8). The one segment comes from a
 violation between two trunks that the trunk passes left against held
 wiring; the clearance repaired it by moving one trunk freely. The present
-flow repairs such pairs inside the trunk stage (tried on routed 10's trunk
-database only; run record *Clock trunk clearance with the trunks held*).
-Also open: a build of the present flow from an empty build folder; setup
-at SS holds by 1.8 ps only. No bench item is pending, so there is no `tb/pending`. What is
+flow repairs such pairs inside the trunk stage; on routed 11 it did, and
+no trunk was freed by the clearance after the main routing (run record
+*Routed 11: the present flow from an empty build folder*). Also open: a
+build of the present flow from an empty build folder that reaches
+sign-off in one invocation (routed 11 stopped in the repair and was
+restarted with the fix); setup at SS holds by 1.8 ps only on the
+clearance trial. No bench item is pending, so there is no `tb/pending`. What is
 weak but met, and what is not simulated, is in the specification's
 section *Known weaknesses*.
 
