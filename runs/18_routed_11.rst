@@ -82,11 +82,63 @@ setup table with the clock gates' SE pins (-36 ps), which sign-off's
 modes hold by case analysis; its hold figure (4.91 ps, under the
 repair's margin of 5 ps) is read again by sign-off below.
 
+The rest of the restart:
+
+::
+
+   second routing: 0 violations in its first attempt (no DRT-1231)   (05:37)
+   clearance:      [INFO FLW-0813] Round 1: 1101 markers in all, 0 between a clock trunk and another net, 0 between two trunks, 34 on one trunk alone.   (05:42)
+   fill, reports:  6_final.odb 05:44, GDS 05:49 (59 min from the restart)
+
+The clearance after the last repair routing found no marker between a
+trunk and another net, so it routed nothing (the clearance trial needed
+7, 1, 0 there, after a trunk had been freed).
+
+The rule report on routed 11's final database (``scripts/rule_report.tcl``
+with ``RULE_DB`` on ``6_final.odb``, run beside the build while its
+sign-off ran, logs outside the build folder):
+
+::
+
+   clock ports: cfg_clk, core_clk, 820 trunk nets, 0 of them unrouted, 9777 trunk wire segments
+   M7 shapes: 29435, padded cells: 21185
+   RULE clock_trunk_off_m6_m7 0
+   RULE reserved_track_shapes 0
+   RULE padding_missing 0
+   RULE PASS
+
+Sign-off, run by the same ``make signoff`` in the clone (``signoff run
+... -j 8``, started at GDS, 36 min; the clone is not beside the locked
+limits, so ``lock`` was not judged):
+
+::
+
+   PASS  slack        39 of 39 items passed, 627 s
+   PASS  routing      6 of 6 items passed, 1833 s
+   PASS  drc          3 of 3 items passed, 2064 s
+   PASS  mutants      2 of 2 items passed, 2151 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kayes_topn: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Figures from its ``report.json``: setup +1.3 / +119.4 / +173.3 ps at SS /
+TT / FF (func), hold +5.3 / +11.4 / +5.1 ps; port skew 30.1 ps at SS,
+clock slew 37.1 ps; 62,979 placed cells, 8,831.7 um2; 644.9 mm of wire,
+816,694 vias, 0 router violations, 0 drc violations; power 67.68 mW (52.44
+in the macros), IR drop 0.98%; coverage 98.3% of lines and 98.4% of
+branches, mutants 29 of 30 and 17 of 20. The ``record`` check compared
+them with ``runs/signoff.csv`` of the clearance trial and passed (within
+2%). Setup at SS is met by 1.3 ps only; its path was not read.
+
+The project's other own checks (scan shift, four-state runs, targets,
+clock delays) were running in the same invocation when this record was
+committed; their results are not in it.
+
 What is left
 ------------
 
-The routing of the second pass, the clearance after it, fill, GDS and
-sign-off of routed 11 had not ended when this record was committed; no
-rule report, sign-off figure or own check of routed 11 is in it. A build
-of de7a698 or later from an empty build folder, in one invocation, is
-still to be run.
+- A build of de7a698 or later from an empty build folder, in one
+  invocation, to SIGNOFF PASS with every own check, beside the locked
+  limits (routed 11 was restarted at the repair).
+- ``runs/signoff.csv`` is still the clearance trial's; a recording run on
+  such a build renews it.
+- Setup at SS: +1.3 ps on routed 11, under the repair's margin of 5 ps.

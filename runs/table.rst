@@ -464,3 +464,13 @@ the repair of that stage.
      - trunk passes 0, main route 0, first repair routing 0; clearance checks 445, 20, 4, 0 after the main routing, no trunk freed
      - not read
      - 18_routed_11.rst
+   * - routed 11
+     - d0728ce, routed 11's first attempt restarted at the post-route repair with de7a698 (cells without a threshold twin held in the swaps)
+     - GDS, whole sign-off in the same ``make signoff`` (SIGNOFF PASS, 28 passed; ``lock`` not judged in the clone), rule report 0, 0, 0
+     - +1.3 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 (every routing); clearance checks 445, 20, 4, 0 after the main routing and 0 after the repair; sign-off routing and drc passed; rule report 0
+     - 62,979 placed, 8,832
+     - 18_routed_11.rst

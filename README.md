@@ -14,18 +14,22 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 
 ## Status
 
-The present flow (RTL frozen at d0728ce) has been built once from an
-empty build folder, as routed 11, and its sign-off is not finished:
-`make signoff BACKEND_CORES=14` on a clean clone of fd765fc built every
-stage up to the first post-route repair pass and stopped in the second,
-where the threshold swaps replaced a hold buffer by a cell of another
-family and the flow's own check stopped the build (FLW-0747). The fix
-(de7a698) holds the cells that have no threshold twin during the swaps.
-The same build folder, restarted by the content stamps at the first
-repair pass with de7a698, passed both repair passes (6 threshold swaps
-in the second) and had not reached sign-off when this status was
-written. Run record *Routed 11: the present
-flow from an empty build folder* gives the log lines.
+Routed 11 is the first layout of the present flow (RTL frozen at
+d0728ce): `make signoff BACKEND_CORES=14` on a clean clone of fd765fc,
+from an empty build folder, built every stage up to the first post-route
+repair pass and stopped in the second, where the threshold swaps replaced
+a hold buffer by a cell of another family and the flow's own check
+stopped the build (FLW-0747). The fix (de7a698) holds the cells that have
+no threshold twin during the swaps. The same build folder, restarted by
+the content stamps at the first repair pass with de7a698 (59 min to
+GDS), ended `SIGNOFF PASS kayes_topn: 28 passed` in the same `make
+signoff` (`lock` not judged: the clone is not beside the locked limits),
+and the rule report on its final database reads 0, 0, 0. Setup at SS is
+met by 1.3 ps, hold at FF by 5.1 ps. It is not yet one invocation from an
+empty build folder, its other own checks had not ended when this status
+was written, and `runs/signoff.csv` is still the clearance trial's. Run
+record *Routed 11: the present flow from an empty build folder* gives the
+log lines and figures. The picture above is routed 11's final database.
 
 On routed 11 the trunk check after the trunk passes found the two pairs of
 trunks in violation of each other and one more pass rerouted them on M6
@@ -36,7 +40,7 @@ freed. A probe of the same stages on routed 10's build read the rule
 report 0, 0, 0 on the main routing and on the clearance's output (run
 record *Clock trunk clearance with the trunks held*).
 
-The figures below are still those of the clearance trial: routed 10's
+The targets table below still gives the clearance trial's figures: routed 10's
 build folder, restarted at the clearance with the flow of 0f48e70 (1 h 56
 min to GDS; not from an empty build folder). `signoff run --record` on it
 in this checkout, beside the locked limits, ended `SIGNOFF PASS
@@ -63,7 +67,7 @@ SIGNOFF PASS with 29 checks passed, with the rule report at 206 (below).
 The block is not signed off against all its requirements: the trunk rule
 is open on the clearance trial (1 segment), on repair trial 3 and on
 routed 8, routed 10 fails sign-off's routing and drc checks, and routed
-11's sign-off has not run. The specification's section *Known
+11, which meets it, was not built in one invocation. The specification's section *Known
 weaknesses* lists what is met with little margin or not tested.
 
 The RTL is frozen at d0728ce: `rtl/`, `design.json` and `constraints/` are
