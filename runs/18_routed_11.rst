@@ -129,9 +129,12 @@ branches, mutants 29 of 30 and 17 of 20. The ``record`` check compared
 them with ``runs/signoff.csv`` of the clearance trial and passed (within
 2%). Setup at SS is met by 1.3 ps only; its path was not read.
 
-The project's other own checks (scan shift, four-state runs, targets,
-clock delays) were running in the same invocation when this record was
-committed; their results are not in it.
+The project's own checks in the same invocation: rule report ``RULE
+PASS`` (0, 0, 0, as above); scan shift ``SCAN PASS 9170 flip-flops in 16
+chains of 573 to 574``; the four-state runs ``FOUR-STATE PASS`` on the RTL
+and on the final netlist. The targets script and the clock delay report
+were still running when this record was committed; their results are not
+in it.
 
 What is left
 ------------

@@ -25,9 +25,10 @@ the content stamps at the first repair pass with de7a698 (59 min to
 GDS), ended `SIGNOFF PASS kayes_topn: 28 passed` in the same `make
 signoff` (`lock` not judged: the clone is not beside the locked limits),
 and the rule report on its final database reads 0, 0, 0. Setup at SS is
-met by 1.3 ps, hold at FF by 5.1 ps. It is not yet one invocation from an
-empty build folder, its other own checks had not ended when this status
-was written, and `runs/signoff.csv` is still the clearance trial's. Run
+met by 1.3 ps, hold at FF by 5.1 ps. Scan shift through all 16 chains and the
+four-state runs passed in the same invocation; the targets script and the
+clock delay report had not ended when this status was written. It is not
+yet one invocation from an empty build folder, and `runs/signoff.csv` is still the clearance trial's. Run
 record *Routed 11: the present flow from an empty build folder* gives the
 log lines and figures. The picture above is routed 11's final database.
 
