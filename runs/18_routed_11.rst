@@ -127,14 +127,52 @@ clock slew 37.1 ps; 62,979 placed cells, 8,831.7 um2; 644.9 mm of wire,
 in the macros), IR drop 0.98%; coverage 98.3% of lines and 98.4% of
 branches, mutants 29 of 30 and 17 of 20. The ``record`` check compared
 them with ``runs/signoff.csv`` of the clearance trial and passed (within
-2%). Setup at SS is met by 1.3 ps only; its path was not read.
+2%). Setup at SS is met by 1.3 ps only. Its path, read afterwards in
+sign-off's ``timing/func/SS/setup.rpt``, is the clearance trial's: input
+``results_tready`` (its budget taken at a clock pin with 455 ps latency,
+``lane_slice[1].fifo/entry_slice[0].entry_register[7]``) through
+``input145``, ``drain/_1568_`` and ``drain/_2116_`` to
+``drain/place10698`` (BUFx10, 112 loads, 118.7 fF, 166 ps on the next
+gate) and ``drain/spare_entry[31]``; the next four paths are the same to
+other ``spare_entry`` bits (+1.5 to +2.3 ps).
+
+::
+
+   384:Startpoint: results_tready (input port clocked by core_clk)
+   385:Endpoint: drain/spare_entry[31]$_DFFE_PP_
+      112  118.6891    0.1654    0.0697    1.0741 ^ drain/place10698/Y (BUFx10_ASAP7_75t_L)
+                                           0.0013   slack (MET)
 
 The project's own checks in the same invocation: rule report ``RULE
 PASS`` (0, 0, 0, as above); scan shift ``SCAN PASS 9170 flip-flops in 16
 chains of 573 to 574``; the four-state runs ``FOUR-STATE PASS`` on the RTL
-and on the final netlist. The targets script and the clock delay report
-were still running when this record was committed; their results are not
-in it.
+and on the final netlist. The targets script passed in the same
+invocation (``TARGET PASS func``, ``TARGET PASS shift``):
+
+::
+
+   TARGET start_utilization_pct 51.5 (cells 8028 um2, macros 11842 um2, limit 51.0 to 53.0)
+   TARGET final_utilization_pct 53.6 (cells 8829 um2, macros 11842 um2, not limited)
+   TARGET slvt_pct 2.3 (1471 of 62906 cells, limit 32.0)
+
+The clock delay report, the last own check, was stopped by the end of
+the session before it ended. It was run again on the same database
+afterwards (``make -o build/flow/results/6_final.odb clock-delays
+BACKEND_CORES=4`` in the clone, EXIT 0): one clock delay buffer,
+``port_clock_delay_016262`` (BUFx2) on
+``heap/u_level4/node[3].stored[21]``; slack in ps:
+
+======  ==========  ==========  ==========  ==========
+corner  setup into  setup from  hold into   hold from
+======  ==========  ==========  ==========  ==========
+SS      +97.4       +174.7      +38.2       +93.2
+FF      +437.5      +471.6      +12.8       +46.1
+======  ==========  ==========  ==========  ==========
+
+Into: from ``heap/clear_busy`` (setup) and from the scan link of
+``stored[24]`` (hold, SI pin); from: to
+``heap/u_level5/outcome_entry_first[0][2]`` at SS and ``scan_out[11]``
+at FF (setup), ``scan_out[11]`` (hold).
 
 What is left
 ------------
@@ -144,4 +182,5 @@ What is left
   limits (routed 11 was restarted at the repair).
 - ``runs/signoff.csv`` is still the clearance trial's; a recording run on
   such a build renews it.
-- Setup at SS: +1.3 ps on routed 11, under the repair's margin of 5 ps.
+- Setup at SS: +1.3 ps on routed 11, under the repair's margin of 5 ps,
+  on the ``results_tready`` input paths through ``drain/place10698``.

@@ -26,8 +26,10 @@ GDS), ended `SIGNOFF PASS kayes_topn: 28 passed` in the same `make
 signoff` (`lock` not judged: the clone is not beside the locked limits),
 and the rule report on its final database reads 0, 0, 0. Setup at SS is
 met by 1.3 ps, hold at FF by 5.1 ps. Scan shift through all 16 chains and the
-four-state runs passed in the same invocation; the targets script and the
-clock delay report had not ended when this status was written. It is not
+four-state runs and the targets script passed in the same invocation; the
+clock delay report was stopped by the end of the session and passed when
+run again on the same database (one clock delay buffer,
+`port_clock_delay_016262`). It is not
 yet one invocation from an empty build folder, and `runs/signoff.csv` is still the clearance trial's. Run
 record *Routed 11: the present flow from an empty build folder* gives the
 log lines and figures. The picture above is routed 11's final database.
