@@ -38,14 +38,24 @@ stages:
 
 The second pass's threshold swaps (``repair_timing -sequence vt_swap``)
 replaced a hold buffer by a buffer of another family, and the check after
-the swaps stopped the build, as it should: such a cell has other pins and
-another outline, so the routed wires and the parasitics that the swaps
+the swaps stopped the build, as it should: such a cell has other pin shapes
+and other timing, so the routed wires and the parasitics that the swaps
 rely on no longer hold. The hold buffers ``HB*xp67`` are barred in every
 threshold by the flow's ``DONT_USE_CELLS`` (``*xp*_ASAP7*``) and freed by
 the hold repairs for themselves, so a hold buffer has no threshold twin
-to go to; the swap took ``BUFx4_ASAP7_75t_SL`` in its place. Why the
-resizer counts that cell among the hold buffer's threshold views was not
-read. None of the earlier layouts had met it.
+to go to; the swap took ``BUFx4_ASAP7_75t_SL`` in its place. None of
+the earlier layouts had met it.
+
+Why the resizer took that cell, read afterwards in the Liberty and LEF
+of the kit and in OpenROAD's ``Resizer::getVTEquivCells``: a threshold
+twin there is any equivalent cell (the same function and pins) of another
+threshold class with the same area, site and footprint, not barred;
+within one class the name closest to the source's is kept.
+``HB4xp67_ASAP7_75t_L`` and ``BUFx4_ASAP7_75t_SL`` are both buffers with
+pins ``A`` and ``Y``, the same outline (0.378 by 0.27 um) and area, and
+the kit's Liberty gives no ``cell_footprint``; with
+``HB4xp67_ASAP7_75t_SL`` barred, ``BUFx4_ASAP7_75t_SL`` is the SLVT
+class's candidate. The pin ``A`` shapes of the two cells differ.
 
 Fix (de7a698): ``flow/eco_swap.tcl`` holds every cell whose master
 matches a barred pattern (``*x1p*_ASAP7*``, ``*xp*_ASAP7*``) do-not-touch
