@@ -1266,7 +1266,10 @@ Physical rules
   the other nets' wires out of each marker's box with every trunk held, in
   rounds until the check finds none; of two trunks that meet, the one with
   fewer pins is routed freely there (run record *Clock trunk clearance with
-  the trunks held*).
+  the trunks held*). On routed 12 the rule report counts no trunk segment
+  off M6 and M7 beyond the 1 um pin allowance (820 trunk nets, 9,777
+  segments; run record *Routed 12: one invocation from an empty build
+  folder*).
 - Scan flip-flops and cells with four or more inputs get one site of
   placement padding on each side. The masters are found by a query of the
   libraries.
@@ -1282,7 +1285,7 @@ Physical rules
   scan flip-flop its SLVT view (``SDFHx1_ASAP7_75t_SL``), which keeps its
   pins and outline, and from dcd6fc7 on a scan flip-flop that still misses
   the repair's setup margin after the swaps takes that view as the capture
-  register. Routed 10 has 2.3% (1,462 of 62,889).
+  register. Routed 10 has 2.3% (1,462 of 62,889), routed 12 2.3% (1,471 of 62,906).
 
 Timing budget
 -------------
@@ -1456,64 +1459,49 @@ Sizes and margins
 Known weaknesses
 ----------------
 
-The clearance trial (flow of 0f48e70, RTL of d0728ce) is the last layout
-with a sign-off run, built from routed 10's build folder from the
-clearance after the main routing on; routed 10 (dcd6fc7) is the last
-layout built from an empty build folder that reached sign-off, routed 11
-(fd765fc, then de7a698 from the repair) the first of the present flow,
-and routed 8 (fc43a2b) is release 1.0. The first three items hold for the
-clearance trial, the fourth names routed 11, and the rest were read on
-routed 8 and name it.
+Routed 12 (68ba530, RTL of d0728ce) is the layout of record: built by
+``make signoff`` from an empty build folder in one invocation, it passed
+the whole sign-off and every own check, and its final database is byte
+for byte routed 11's. Routed 8 (fc43a2b) is release 1.0. The first four
+items were read on routed 12, the rest on routed 8, and each names its
+layout.
 
-- Setup is met by 1.8 ps at SS on the clearance trial, below the
-  repair's margin of 5 ps: the path from the input ``results_tready``
-  (its budget taken at a clock pin of 454 ps latency) through
-  ``drain/place10698`` (``BUFx10``, 112 loads, 168 ps of slew) to
-  ``drain/spare_entry[31]``. Repair trial 3 met setup by 5.1 ps
-  (``heap/level3_take_entry[3]``), and this path was not among its worst.
-  Whether the flow's timer saw the path under its margin after the repair
-  was not read; the clearance of the main routing had moved wires near 201
-  nets before the repair. From dcd6fc7 on, a scan flip-flop that still
-  misses the repair's margin after the threshold swaps takes the SLVT view
-  as its capture register (``heap/level3_take_child[0]`` in the first
-  repair pass of the clearance trial). Neither the clearance trial, repair
-  trial 3 nor routed 10 has a ``setup_clock_delay_*`` buffer (six on
-  routed 9); ``make clock-delays`` lists their one clock delay buffer,
-  ``port_clock_delay_016262`` (Port skew, below), with the paths on both
-  sides at SS and FF.
-- The requirement that clock trunks route only on M6 and M7 is not met: the
-  rule report counts 1 clock trunk wire segment off M6 and M7 beyond the 1
-  um pin allowance on the clearance trial (11 on repair trial 3 and routed
-  9, 206 on routed 8): a 0.72 um M3 segment of ``clock_balance_256_net``.
-  The trunk passes route a few trunks at a time with the others held, and
-  the router does not report violations against held wiring, so they left
-  two pairs of trunks in violation of each other (``clock_balance_256_net``
-  with ``clknet_0_heap/level2_node[4].entry_clk`` on M4,
-  ``clock_balance_133_net`` with ``clknet_leaf_5_core_clk`` on M6). The
-  clearance routed one trunk of each pair freely, and the first one left M6
-  and M7. The item stands in ``signoff/pending``.
+- Setup is met by 1.3 ps at SS on routed 12, below the post-route
+  repair's margin of 5 ps: the input paths from ``results_tready`` (their
+  budget taken at a clock pin of 455 ps latency,
+  ``lane_slice[1].fifo/entry_slice[0].entry_register[7]``) through
+  ``drain/place10698`` (``BUFx10``, 112 loads, 118.7 fF, 166 ps of slew
+  at the next gate) to ``drain/spare_entry[*]`` (the five worst, +1.3 to
+  +2.3 ps). The clearance trial met it by 1.8 ps on the same path, repair
+  trial 3 by 5.1 ps. The flow's timer reports the worst setup of the
+  functional paths behind the clock gates' SE pins, which its SDC times
+  and sign-off holds by case analysis; whether it saw this path under
+  its margin was not read. Splitting the fan-out of ``drain/place10698``
+  is the likely cause fix and is not made. Routed 12 has one clock delay buffer,
+  ``port_clock_delay_016262`` (Port skew, below); ``make clock-delays``
+  lists the paths on both sides at SS and FF (hold into it +12.8 ps at
+  FF, from the scan link of ``stored[24]``).
+- Slew at SS is 1.3 ps under its limit of 320 ps at one pin
+  (``heap/_15194_/B1``, 318.7 ps); at TT and FF the worst is a scan
+  enable pin (290.7 and 306.5 ps). Hold at FF is met by 5.1 ps, at the
+  repair's margin; the flow's timer read 4.91 ps before the last routing.
 - The clearance rests on ``drt::check_drc``, the router's own checks, with
   the trunks as routed nets; sign-off's routing check agreed with it on
   routed 10 (488 violations there, 490 markers between trunks and other
   nets in the check of its main routing). The check also reports about
-  1,030 markers that name no trunk and 34 on one trunk alone, which
+  1,070 markers that name no trunk and 34 on one trunk alone, which
   sign-off's routing check does not report; the clearance leaves them.
   A whole-die check takes about 2 min at 12 threads and the clearance's
   sessions reach 38.6 GB at most, so the flow needs a machine of about 48
   GB.
-- No build of the present flow has yet reached sign-off from an empty
-  build folder in one invocation. Routed 11 (from an empty build folder
-  at fd765fc) repeated the trials up to the clearance after the main
-  routing (trunk check: two pairs found and rerouted on M6 and M7 in one
-  pass; clearance: 445, 20, 4, 0 markers, no trunk freed), then stopped
-  in the second repair pass: the threshold swaps replaced the hold buffer
-  ``hold16312`` (``HB4xp67``, LVT) by ``BUFx4`` (SLVT), and the flow's
-  check after the swaps stopped the build (FLW-0747). From de7a698 the
-  swaps hold the cells that have no threshold twin (every view barred by
-  ``DONT_USE_CELLS``); why the resizer took ``BUFx4`` as a threshold view
-  of the hold buffer was not read. The restart of routed 11's build folder
-  from the repair with the fix is recorded in run record *Routed 11: the
-  present flow from an empty build folder*.
+- The post-route threshold swaps hold do-not-touch every cell whose
+  master is barred (``*x1p*_ASAP7*``, ``*xp*_ASAP7*``): 2,363 and 2,417
+  cells in the two passes of routed 12, hold buffers ``HB*xp67`` among
+  them, which keep their threshold. Without the hold, the resizer takes a
+  cell of another family as a threshold twin (``BUFx4_ASAP7_75t_SL`` for
+  ``HB4xp67_ASAP7_75t_L``: the same function, pins, outline and area, and
+  the kit's Liberty gives no ``cell_footprint``), and the flow's check
+  after the swaps stops the build (FLW-0747, routed 11's first attempt).
 
 The items below were read on routed 8 (flow of fc43a2b), from its sign-off
 run unless stated.
@@ -1547,7 +1535,10 @@ run unless stated.
   +13.3 ps of hold at FF (the scan link from ``node[3].stored[24]``); out
   of it +177.2 ps of setup at SS (to level 5 ``outcome_entry_first``) and
   +45.9 ps of hold at FF (to ``scan_out[11]``); on repair trial 3, +84.2,
-  +13.3, +177.0 and +45.9 ps.
+  +13.3, +177.0 and +45.9 ps. On routed 12 (``make clock-delays`` in its
+  ``make signoff``): +97.4 ps of setup into it at SS, +12.8 ps of hold
+  into it at FF, +174.7 ps of setup out of it at SS and +46.1 ps of hold
+  out of it at FF; port skew 30.1 ps at SS.
 - Slew is met by 2.0 ps at SS (``heap/u_level3/bank[0].wide.u_sram/place10559/A`` at 318.0 ps). The
   slew step of the second repair pass acts only on nets over the limit, so
   pins just under it keep no margin. Its new buffers are timed with no wire

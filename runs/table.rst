@@ -474,3 +474,13 @@ the repair of that stage.
      - 0 (every routing); clearance checks 445, 20, 4, 0 after the main routing and 0 after the repair; sign-off routing and drc passed; rule report 0
      - 62,979 placed, 8,832
      - 18_routed_11.rst
+   * - routed 12
+     - d0728ce, 68ba530 flow (de7a698 with documents and a test after it), ``make signoff`` from an empty build folder in one invocation
+     - GDS (4 h 38 min), whole sign-off in the same ``make signoff`` (SIGNOFF PASS, 28 passed; ``lock`` not judged in the clone), own checks all passing (rule report 0, 0, 0); recording run beside the locked limits SIGNOFF PASS, 28 passed, ``lock`` passed
+     - +1.3 (sign-off, SS)
+     - 0
+     - +5.1 (sign-off, FF)
+     - 0
+     - 0 (every routing); clearance checks 445, 20, 4, 0 after the main routing and 0 after the repair; sign-off routing and drc passed; rule report 0; final DEF and netlist identical to routed 11's
+     - 62,979 placed, 8,832
+     - 19_routed_12.rst
