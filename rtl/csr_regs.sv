@@ -101,9 +101,7 @@ module csr_regs (
 
   // HANDSHAKES
   // Ready and valid leave gated by both resets, and every transfer is taken from
-  // the gated values. The write is applied under the same gate, so a register
-  // reset that falls between a handshake and its write sends no command to the
-  // core, which that reset does not clear.
+  // the gated values.
   assign port_enable = rst_async_n & rst_n;
 
   assign csr_awready = aw_ready & port_enable;
@@ -118,8 +116,10 @@ module csr_regs (
   assign ar_accept = csr_arvalid & csr_arready;
   assign r_accept = csr_rvalid & csr_rready;
 
-  // A low ready means its holding register is full.
-  assign write_apply = !aw_ready & !w_ready & !b_valid & port_enable;
+  // A low ready means its holding register is full. The apply is formed from
+  // registers and the synchronous reset alone, so the pulse registers and the
+  // settings bank, which the core samples, change only at cfg_clk edges.
+  assign write_apply = !aw_ready & !w_ready & !b_valid & rst_n;
 
   // WRITE ADDRESS
   always_ff @(posedge clk) begin

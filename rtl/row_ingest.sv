@@ -45,12 +45,14 @@ module row_ingest #(
   assign last_accepted = accept & rows_tlast;
 
   // LANE CREDIT
-  // Three beats can still reach a lane after its count is sampled: the one in
-  // the register, the one being taken, and the one taken on this ready.
+  // A ready set now lets one beat in at the next edge. Before that beat, a lane
+  // can still receive the tuple in the register and a beat taken at this edge,
+  // which only a high ready can take. The credit holds while the count and
+  // those rows leave room for the next beat in every lane.
   always_comb begin
     credit = 1'b1;
     for (int lane = 0; lane < 4; lane++) begin
-      if (int'(lane_count[4*lane +: 4]) > FIFO_DEPTH - 3) begin
+      if (int'(lane_count[4*lane +: 4]) + int'(tuple_valid[lane]) + int'(ready_register) > FIFO_DEPTH - 1) begin
         credit = 1'b0;
       end
     end
