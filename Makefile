@@ -3,7 +3,7 @@ SHELL := /bin/bash
 SIGNOFF_CONFIG = signoff/kayes_topn.toml
 SIGNOFF_CORES ?= 8
 
-.PHONY: all ci bench mutants preload early cases credit-model signoff
+.PHONY: all ci bench mutants preload depth apply early cases credit-model signoff
 
 all: place
 
@@ -30,6 +30,14 @@ mutants:
 preload:
 	$(MAKE) -f tb/unit/preload.mk
 
+# The bench at FIFO_DEPTH 2, the low end of the accepted range.
+depth:
+	$(MAKE) -f tb/unit/depth.mk
+
+# A register reset in the apply cycle of a CONTROL write, probed inside the design.
+apply:
+	$(MAKE) -f tb/unit/apply.mk
+
 # CONSTRAINTS ON THE PLACED DATABASE
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.odb --out build/signoff/early -j $(SIGNOFF_CORES)
@@ -44,9 +52,9 @@ signoff: $(BACKEND_RESULTS)/6_final.gds
 	exit $$status
 
 # CI
-# Bench, coverage and mutants, the preload bench, the flow through placement
-# with its checks, and the early constraint run on the placed database.
-# The benches and the flow share nothing, so they run side by side.
+# Bench, coverage and mutants, the benches outside signoff, the flow through
+# placement with its checks, and the early constraint run on the placed
+# database. The benches and the flow share nothing, so they run side by side.
 ci:
-	$(MAKE) -j3 mutants preload flow-ci
+	$(MAKE) -j5 mutants preload depth apply flow-ci
 	$(MAKE) early

@@ -37,7 +37,15 @@ module kayes_topn_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // A build of our own may set the lane FIFO depth (tb/unit/depth.mk). signoff's runs and the
+  // netlists, which have no parameters, take the default.
+`ifdef BENCH_FIFO_DEPTH
+  kayes_topn #(
+    .FIFO_DEPTH (`BENCH_FIFO_DEPTH)
+  ) dut (
+`else
   kayes_topn dut (
+`endif
     .core_clk       (core_clk),
     .cfg_clk        (cfg_clk),
     .core_rst_n     (core_rst_n),
@@ -2295,6 +2303,146 @@ module kayes_topn_tb;
       end
   endtask
 
+  // REGISTER RESET IN THE APPLY CYCLE
+  // cfg_rst_n alone falls between edge E-1, which takes a CONTROL write, and edge E, which applies
+  // it. The core samples the START and ABORT pulse registers on its own clock, so their inputs and
+  // write_apply, which also enables the settings bank's clock gate, must hold until E. The probe
+  // reads csr_regs inside the design, which only our own RTL build does (tb/unit/apply.mk).
+`ifdef APPLY_PROBE
+`ifndef APPLY_REGISTERS
+`define APPLY_REGISTERS dut.registers
+`endif
+  logic       start_pulse_input;
+  logic       abort_pulse_input;
+  logic [3:0] apply_inputs;       // start and abort pulse inputs, write_apply, bank_enable
+  logic [3:0] apply_reference;
+  bit         apply_window;
+  string      apply_what;
+
+  assign start_pulse_input = !`APPLY_REGISTERS.rst_n ? 1'b0
+                             : `APPLY_REGISTERS.write_apply & `APPLY_REGISTERS.control_write & !`APPLY_REGISTERS.core_in_reset
+                               & `APPLY_REGISTERS.write_data[0] & !`APPLY_REGISTERS.write_data[1];
+  assign abort_pulse_input = !`APPLY_REGISTERS.rst_n ? 1'b0
+                             : `APPLY_REGISTERS.write_apply & `APPLY_REGISTERS.control_write & !`APPLY_REGISTERS.core_in_reset
+                               & `APPLY_REGISTERS.write_data[1];
+  assign apply_inputs = {start_pulse_input, abort_pulse_input, `APPLY_REGISTERS.write_apply, `APPLY_REGISTERS.bank_enable};
+
+  always @(apply_inputs)
+    if (apply_window && apply_inputs !== apply_reference)
+      fail($sformatf("%s: pulse register inputs went from %b to %b between cfg_clk edges", apply_what, apply_reference,
+                     apply_inputs));
+
+  // Both channels are offered together and taken at E-1. The valids stay high until after E,
+  // where the reset already holds the readies low, so cfg_rst_n is the only input that moves
+  // in the apply cycle.
+  task automatic apply_reset_write(logic [31:0] command, longint offset_ps, string what);
+    logic [3:0] expected;
+    csr_lock();
+    @(cfg_drive);
+    csr_awaddr = CONTROL;
+    csr_wdata = command;
+    csr_wstrb = 4'hF;
+    csr_awvalid = 1;
+    csr_wvalid = 1;
+    @(cfg_sample);
+    if (!csr_awready || !csr_wready)
+      fail($sformatf("%s: not accepted", what));
+    #(1 + offset_ps);
+    expected = {command == START, command == ABORT, 2'b10};
+    if (apply_inputs !== expected)
+      fail($sformatf("%s: pulse register inputs %b in the apply cycle, expected %b", what, apply_inputs, expected));
+    apply_reference = apply_inputs;
+    apply_what = what;
+    apply_window = 1;
+    fork
+      pulse_reset_now(0, 1, cfg_min_ps(), 0);
+      begin
+        @(cfg_sample);
+        if (apply_inputs !== apply_reference)
+          fail($sformatf("%s: pulse register inputs %b before E, %b at the fall", what, apply_inputs, apply_reference));
+        apply_window = 0;
+        @(cfg_drive);
+        if ({`APPLY_REGISTERS.start_pulse, `APPLY_REGISTERS.abort_pulse} !== apply_reference[3:2])
+          fail($sformatf("%s: START and ABORT pulses %b after E, inputs held at %b", what,
+                         {`APPLY_REGISTERS.start_pulse, `APPLY_REGISTERS.abort_pulse}, apply_reference[3:2]));
+        csr_awvalid = 0;
+        csr_wvalid = 0;
+      end
+    join
+    csr_busy = 0;
+  endtask
+
+  task automatic test_apply_reset();
+    longint cfg_ps;
+    longint offsets [$];
+    logic [31:0] status;
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+    csr_random = 0;
+    apply_window = 0;
+    cfg_ps = longint'(2.0 * period_ns * 1000.0);
+    offsets = '{2, cfg_ps / 3, cfg_ps / 2 - 20, cfg_ps / 2 + 20, 2 * cfg_ps / 3, cfg_ps - 2};
+    foreach (offsets[i]) begin
+      string what;
+
+      // START from IDLE or DONE
+      what = $sformatf("START write, register reset %0d ps into the apply cycle", offsets[i]);
+      configure(16, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF);
+      source_reset();
+      query_begin(16, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF);
+      apply_reset_write(START, offsets[i], what);
+      cfg_wait(10);
+      read_status(status);
+      if (status == CLEAR || status == SCAN) begin
+        note($sformatf("%s: START taken", what));
+        queue_random_packet(3, 100, 64);
+        finish_query(what);
+      end else if (status[2:0] == IDLE || status[2:0] == DONE) begin
+        note($sformatf("%s: START not taken", what));
+        query_live = 0;
+        idle_known = 1;
+      end else
+        fail($sformatf("%s: STATUS %h", what, status));
+      check_registers_kept(what);
+
+      // ABORT in SCAN
+      what = $sformatf("ABORT write, register reset %0d ps into the apply cycle", offsets[i]);
+      configure(16, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF);
+      source_reset();
+      start_query();
+      queue_random_packet(3, 100, 64);
+      source_queue[$].last = 0;
+      wait_source_empty(2000, what);
+      query_abort = 1;
+      apply_reset_write(ABORT, offsets[i], what);
+      cfg_wait(10);
+      read_status(status);
+      if (status == (DISCARD | ABORTED)) begin
+        note($sformatf("%s: ABORT taken", what));
+        queue_random_packet(1, 100, 64);
+        wait_source_empty(2000, what);
+        check_aborted(what, ABORTED, last_beat_cycle);
+      end else if (status == SCAN) begin
+        note($sformatf("%s: ABORT not taken", what));
+        query_abort = 0;
+        queue_random_packet(1, 100, 64);
+        finish_query(what);
+      end else
+        fail($sformatf("%s: STATUS %h", what, status));
+      check_registers_kept(what);
+    end
+
+    // back to a plain query
+    minimum_reset(0, 1);
+    check_registers_kept("after the register resets in the apply cycle");
+    random_query("after the register resets in the apply cycle", 1 + random_below(40), 20);
+  endtask
+`else
+  task automatic test_apply_reset();
+    fail("the apply cycle probe needs the bench built with APPLY_PROBE");
+  endtask
+`endif
+
   // RANDOM QUERIES
   task automatic test_random();
     for (int query = 0; query < 16; query++) begin
@@ -2424,6 +2572,46 @@ module kayes_topn_tb;
     end
   endtask
 
+  // LANE CREDIT AT THE BUILD'S DEPTH
+  // At depth 2 a lane has room for one row in flight, so rows_tready takes one beat at a time.
+  task automatic test_depth();
+`ifdef BENCH_FIFO_DEPTH
+    note($sformatf("lane FIFO depth %0d", `BENCH_FIFO_DEPTH));
+`endif
+    source_gap_percent = 0;
+    sink_ready_percent = 100;
+    csr_random = 0;
+
+    // four best of three full beats
+    configure(4, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF);
+    source_reset();
+    start_query();
+    queue_random_packet(3, 100, 64, 0);
+    finish_query("four best rows of three full beats");
+    if (received.size() != 4)
+      fail($sformatf("four best rows of three full beats: %0d results", received.size()));
+    note($sformatf("four best rows of three full beats: %0d results as the scoreboard expects", received.size()));
+
+    // every row kept, beats back to back
+    configure(1024, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF);
+    start_query();
+    queue_random_packet(48, 100, 64, 0);
+    finish_query("every row of 48 full beats kept");
+    configure(1024, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF);
+    start_query();
+    queue_random_packet(24, 100, 3, 0);
+    finish_query("every row of 24 full beats kept, eight keys");
+
+    // random queries with gaps and back-pressure
+    for (int query = 0; query < 8; query++) begin
+      source_gap_percent = query % 2 == 0 ? 0 : 30;
+      source_gap_most = 1 + random_below(8);
+      sink_ready_percent = query % 3 == 0 ? 100 : 40 + random_below(61);
+      csr_random = chance(50);
+      random_query($sformatf("depth, query %0d", query), 1 + random_below(query % 4 == 0 ? 1024 : 40), 8 + random_below(100));
+    end
+  endtask
+
   // RUN SELECTION
   task automatic run_test();
     case (test_name)
@@ -2438,6 +2626,8 @@ module kayes_topn_tb;
       "reset_crossing": test_reset_crossing();
       "random": test_random();
       "ties": test_ties();
+      "depth": test_depth();
+      "apply_reset": test_apply_reset();
       default: fail($sformatf("no test named %s", test_name));
     endcase
   endtask
