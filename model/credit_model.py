@@ -11,6 +11,7 @@ BEAT_BYTES = 64
 GOAL_GBPS = 68.2
 WINDOW_CYCLES = 20000
 WARMUP_CYCLES = 400
+DEPTHS = range(2, 9)
 
 
 def gbps(share):
@@ -18,9 +19,13 @@ def gbps(share):
 
 
 def simulate(depth, reserve, survive, windows, cycles, rng, trace=None):
-    """Run independent windows side by side and return accepted beats, rows lost and pushes into a full FIFO."""
+    """Run independent windows side by side and return accepted beats, rows lost and pushes into a full FIFO.
+
+    A reserve of None is the rule of the RTL, which counts the rows still in flight to each lane.
+    """
     count = np.zeros((windows, LANES), dtype=np.int64)
     ingest = np.zeros((windows, LANES), dtype=bool)
+    held = np.zeros(windows, dtype=bool)
     tready = np.ones(windows, dtype=bool)
     pointer = np.zeros(windows, dtype=np.int64)
     phase = np.arange(windows) % 2
@@ -53,7 +58,12 @@ def simulate(depth, reserve, survive, windows, cycles, rng, trace=None):
         after = np.minimum(after, depth)
 
         # registered rows_tready from this cycle's occupancies
-        next_tready = np.all(count + reserve <= depth, axis=1)
+        # Every beat holds four tuples, so a held beat has a tuple in each lane's register.
+        if reserve is None:
+            in_flight = count + held[:, None] + tready[:, None] + 1
+        else:
+            in_flight = count + reserve
+        next_tready = np.all(in_flight <= depth, axis=1)
 
         if trace is not None:
             trace.append((cycle, int(tready[0]), int(ingest[0].sum()), count[0].tolist(),
@@ -62,6 +72,7 @@ def simulate(depth, reserve, survive, windows, cycles, rng, trace=None):
         if cycle >= WARMUP_CYCLES:
             accepted += tready
         ingest = arriving
+        held = tready
         count = after
         tready = next_tready
 
@@ -107,20 +118,22 @@ def main():
         say("first row lost at the edge ending cycle %d" % first[0])
     say()
 
-    # RULE k + 3: EVERY ROW SURVIVES
-    say("Rule k + 3 <= depth, every row surviving, both slot phases, %d cycles" % 2000)
-    for depth in range(4, 9):
+    # RULE OF THE RTL: EVERY ROW SURVIVES
+    say("Rule k + r + t + 1 <= depth, every row surviving, both slot phases, %d cycles" % 2000)
+    for depth in DEPTHS:
         rng = np.random.default_rng(options.seed)
-        accepted, lost, full_push = simulate(depth, 3, 1.0, 2, 2000, rng)
+        accepted, lost, full_push = simulate(depth, None, 1.0, 2, 2000, rng)
         say("depth %d: accepted %.2f%%, rows lost %d, pushes into a full FIFO %d" % (
             depth, 100.0 * accepted.min() / 2000, lost.sum(), full_push.sum()))
         if lost.sum() or full_push.sum():
-            failed.append("rule k + 3 overflowed at depth %d with every row surviving" % depth)
+            failed.append("the rule overflowed at depth %d with every row surviving" % depth)
+        if accepted.min() == 0:
+            failed.append("no beat accepted at depth %d" % depth)
     say()
 
-    # RULE k + 3: RANDOM SURVIVORS
+    # RULE OF THE RTL: RANDOM SURVIVORS
     loads = [("one per 4 cycles", 1.0 / 16.0, True), ("one per 2.2 cycles", 1.0 / 8.8, False)]
-    say("Rule k + 3 <= depth, random survivors, %d windows of %d cycles per row" % (
+    say("Rule k + r + t + 1 <= depth, random survivors, %d windows of %d cycles per row" % (
         options.windows, WINDOW_CYCLES))
     say("goal %.1f GB/s = %.3f%% of one beat per %.4f ns" % (GOAL_GBPS, 100.0 * goal_share, PERIOD_NS))
     say()
@@ -128,9 +141,9 @@ def main():
         "survivors", "depth", "worst %", "mean %", "worst GB/s", "mean GB/s", "goal"))
     meets = []
     for name, survive, has_goal in loads:
-        for depth in range(4, 9):
+        for depth in DEPTHS:
             rng = np.random.default_rng(options.seed + depth)
-            accepted, lost, full_push = simulate(depth, 3, survive, options.windows, WINDOW_CYCLES, rng)
+            accepted, lost, full_push = simulate(depth, None, survive, options.windows, WINDOW_CYCLES, rng)
             if lost.sum() or full_push.sum():
                 failed.append("overflow at depth %d, %s" % (depth, name))
             worst = accepted.min() / WINDOW_CYCLES
@@ -145,6 +158,8 @@ def main():
     say()
     say("depths meeting the goal in the worst window: %s" % (
         ", ".join(str(depth) for depth in meets) if meets else "none"))
+    if 6 not in meets:
+        failed.append("depth 6 misses the ingest goal")
 
     path = pathlib.Path(options.out)
     path.parent.mkdir(parents=True, exist_ok=True)
