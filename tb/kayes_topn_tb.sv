@@ -1361,8 +1361,8 @@ module kayes_topn_tb;
     note($sformatf("workload: %0d survivors, %0d results", query_passing, received.size()));
     $display("FIGURE ingest_gbps %0.3f", sparse);
     $display("FIGURE dense_ingest_gbps %0.3f", dense);
-    $display("FIGURE boundary_cycles %0d", boundary);
-    $display("FIGURE burst_boundary_cycles %0d", burst_boundary);
+    $display("FIGURE boundary_cycles %0d", boundary > burst_boundary ? boundary : burst_boundary);
+    $display("FIGURE lone_boundary_cycles %0d", boundary);
     $display("FIGURE drain_interval_cycles %0d", drain_interval_most);
   endtask
 
