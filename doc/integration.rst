@@ -213,9 +213,10 @@ Resets
 
 ``core_rst_n`` and ``cfg_rst_n`` are active low and may be asserted and
 released at any time. The block synchronizes both edges itself. Its
-constraints bound the path from each reset pin to its synchronizer to one
-period of that domain's clock, measured from the pin, and check no hold or
-removal there. The chip owes the pins no timing, only a level free of
+constraints bound every path from each reset pin, into its synchronizer and
+on through the synchronizer's output that asserts at once, to one period of
+that domain's clock, measured from the pin, and check no hold or removal
+there. The chip owes the pins no timing, only a level free of
 glitches that meets the minimum low time.
 
 .. list-table::
@@ -239,8 +240,9 @@ their edges. A core reset drops the query in progress but cannot end a
 packet, so the row source and the result sink must be reset with it.
 Otherwise the rest of an old row packet enters the next query and an open
 result packet is joined by the next query's results. A register-port reset
-drops a transfer in progress without a response, so the AXI4-Lite master
-must be reset with it. The two resets need no order between them.
+drops a transfer in progress without a response (a write whose address and
+data were both accepted before the fall may still take effect), so the
+AXI4-Lite master must be reset with it. The two resets need no order between them.
 
 While the core is in reset a CONTROL write that sets START or ABORT gets
 SLVERR. A write accepted at the first or second ``cfg_clk`` edge after

@@ -214,11 +214,14 @@ from 0 at START in tuple order within a beat. It is 48 bits wide.
 
 One query reads exactly one packet, ending with ``rows_tlast``.
 ``rows_tready`` is low outside SCAN and DISCARD. In SCAN it is high in a
-cycle only when every lane FIFO had room for three more rows in the cycle
-before (occupancy k with k + 3 <= ``FIFO_DEPTH``), since up to three beats
-can reach a lane after that occupancy was sampled. In DISCARD it is high
-until the beat with ``rows_tlast`` is accepted. ROWS counts the present
-tuples of beats accepted in SCAN only.
+cycle only when, in the cycle before, every lane had room for the rows that
+could still reach it: the FIFO occupancy k, plus 1 when the ingest register
+held a tuple for the lane, plus 1 when ``rows_tready`` was high, plus 1 for
+the beat that the new ``rows_tready`` admits, is at most ``FIFO_DEPTH``. In
+DISCARD it is high until the beat with ``rows_tlast`` is accepted.
+``rows_tready`` is registered from the state of the cycle before, so in the
+first cycle of SCAN or DISCARD it follows the rule of the state before.
+ROWS counts the present tuples of beats accepted in SCAN only.
 
 A row survives when all of these hold:
 
@@ -263,9 +266,11 @@ The register port is an AXI4-Lite slave on ``cfg_clk``, without PROT signals. Ad
 addresses of 32-bit words, and ``csr_awaddr[1:0]`` and ``csr_araddr[1:0]``
 are ignored. ``csr_wstrb`` selects the bytes written. Write address and write
 data are accepted independently, each held in a register until its partner
-arrives. The write takes effect in the cycle after both halves are held and
-no earlier response is waiting, and its response follows. A read and a write
-of one register at the same edge return the old value, and a read of STATUS
+arrives. The write is applied at the end of the first cycle in which both
+halves are held and no earlier response waits (a response waits through the
+cycle in which it is accepted), and its response is presented from the next
+cycle. A read and a write of one register at the same edge return the old
+value, and a read of STATUS
 in the cycle in which a START takes effect returns the state before it.
 The slave accepts one read at a time and returns its data in the cycle after
 the address. Every ready output is a register output.
@@ -378,17 +383,17 @@ A query runs through these states:
      - nothing; reached after a core reset or an ABORT
      - CLEAR on a taken START
    * - CLEAR
-     - copies TOP_N, A_LO, A_HI, B_LO and B_HI, waits until the heap pipeline and any earlier clear are idle, then clears the heap in 256 cycles
+     - copies TOP_N, A_LO, A_HI, B_LO and B_HI, waits until the heap pipeline and any earlier clear are idle, then clears the heap, and SCAN begins 259 cycles after the wait ends
      - SCAN
    * - SCAN
      - accepts the row packet; survivors enter the heap
      - FLUSH once the beat with ``rows_tlast`` is accepted
    * - FLUSH
-     - waits until every accepted row has left the ingest register, the lanes, the FIFOs and the heap pipeline
+     - waits until every accepted row has left the ingest register, the lanes, the FIFOs and the heap pipeline, at most 8 ``FIFO_DEPTH`` + 10 cycles
      - DRAIN
    * - DRAIN
      - issues exactly N pops, one every two cycles while the output buffer has room, and sends the rows among them
-     - DONE once the last result is accepted, or once the last pop is issued when nothing is to be sent
+     - DONE at the end of the cycle after the last result is accepted, or after the last pop runs when nothing is to be sent
    * - DONE
      - the results and counters stay readable
      - CLEAR on a taken START
@@ -417,22 +422,22 @@ follows:
    * - FLUSH
      - IDLE; no further beat is accepted
    * - DRAIN
-     - no further pop is issued except to close the packet. A result that is presented is sent as it is. If the packet is then open (a result went out without ``results_tlast``), exactly one more result is sent, the next in order, with ``results_tlast`` set. Then IDLE
+     - no further pop is issued except to close the packet. A result that ``results_tvalid`` presents in the cycle in which the ABORT acts is sent as it is. If the packet is then open (a result went out without ``results_tlast``), exactly one more result is sent, the next in order, with ``results_tlast`` set. Then IDLE
 
 In CLEAR the row source may already present the query's packet, so ABORT
 there must drop it. Results sent after ABORT in DRAIN are always a prefix of
 the full result, closed by ``results_tlast``. The state becomes IDLE once the
 heap pipeline is empty, at most eight cycles after the outcome above, and
-after ABORT in CLEAR once the interrupted clear has also ended. Until
-then STATE shows the state that carries out the outcome: DISCARD while beats
-are dropped and after the last of them, DRAIN while the packet is closed, and
-FLUSH otherwise.
+after ABORT in CLEAR once the clear, which ABORT does not stop, has also
+ended. Until then STATE shows the state that carries out the outcome:
+DISCARD while beats are dropped and after the last of them, DRAIN after
+ABORT in DRAIN, and FLUSH otherwise.
 
 After ABORT in CLEAR or SCAN the block stays in DISCARD until the packet's
 last beat arrives. The row source must therefore send the whole packet of
 every started query; only a core reset leaves DISCARD otherwise. ABORT in the
-cycle in which the last result is accepted ends the query in IDLE with
-ABORTED set, and the result packet is then complete.
+cycle in which the last result is accepted, or in the next one, ends the
+query in IDLE with ABORTED set, and the result packet is then complete.
 
 A write with both START and ABORT set acts as ABORT alone. START and ABORT
 act once for each write that sets them, and only when ``csr_wstrb[0]`` is 1.
@@ -442,8 +447,9 @@ Writes while busy
 
 TOP_N, A_LO, A_HI, B_LO and B_HI can be written at any time. A query uses the
 copies made in CLEAR, so a write during a query takes effect at the next
-START. Reads of the counters during a query return their values at the time
-of the read. ROWS_HI returns the upper bits as captured by the last read of
+START. A read returns each counter as it stands at the ``cfg_clk`` edge that
+accepts the read address, and ROWS counts a beat one cycle after it is
+accepted. ROWS_HI returns the upper bits as captured by the last read of
 ROWS_LO, so a read of ROWS_LO then ROWS_HI gives one consistent value.
 
 Resets
@@ -467,7 +473,7 @@ out of reset.
      - the core returns to IDLE with counters and flags cleared; a query in progress is dropped; ``rows_tready`` and ``results_tvalid`` are low from the falling edge of the port until two cycles after the synchronizer releases; the registers keep their values
    * - ``cfg_rst_n`` alone
      - 4 ``cfg_clk`` cycles
-     - TOP_N, A_LO, A_HI, B_LO, B_HI and the ROWS_HI capture return to their reset values; a write or read in progress is dropped without a response and without effect; STATUS and the counters are core state and keep their values; a query in progress continues on the copies made at START
+     - TOP_N, A_LO, A_HI, B_LO, B_HI and the ROWS_HI capture return to their reset values; a write whose address and data were both accepted before the fall may still take effect, without a response, and any other write or read in progress is dropped without a response and without effect; STATUS and the counters are core state and keep their values; a query in progress continues on the copies made at START
    * - both
      - 4 ``cfg_clk`` cycles
      - both of the above

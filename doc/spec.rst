@@ -518,22 +518,28 @@ Ingest credit
 -------------
 
 ``rows_tready`` is a register output. In SCAN it is set for cycle n+1 when
-every lane's registered occupancy k in cycle n satisfies k + 3 <=
-``FIFO_DEPTH``. Three beats can still reach a lane after k was sampled:
+every lane satisfies k + r + t + 1 <= ``FIFO_DEPTH`` in cycle n. Here k is
+the lane's registered occupancy, r is 1 when the ingest register holds a
+tuple for the lane, and t is 1 when ``rows_tready`` is high. These are the
+rows that can still reach the lane after k was sampled:
 
-- the beat in the ingest register in cycle n, written into the lane at the
-  end of n;
-- the beat accepted in cycle n, written at the end of n+1;
+- the tuple in the ingest register in cycle n, written into the lane at the
+  end of n (r);
+- a beat accepted in cycle n, which only a high ``rows_tready`` can take,
+  written at the end of n+1 (t);
 - the beat accepted in cycle n+1 under the new ``rows_tready``, written at
-  the end of n+2.
+  the end of n+2 (the 1).
 
-Without a pop the lane then holds k + 3 rows at most, so no FIFO is ever
-written while full. A rule of k + 2, which counts only the beat in the
-ingest register and the beat being accepted, misses the third and loses
-rows.
+Without a pop the lane then holds at most ``FIFO_DEPTH`` rows, so no FIFO is
+ever written while full. Every term is a register, so the credit adds no
+path from the ports. While beats arrive back to back, r and t are 1 and the
+rule is k + 3 <= ``FIFO_DEPTH``. A fixed reserve of three from k alone would
+never admit a beat at depth 2, whereas this rule admits one into empty FIFOs
+at every depth from 2 to 8. A rule of k + 2, which leaves out the beat taken
+under the new ``rows_tready``, loses rows.
 
 The credit model (``model/credit_model.py``) is a cycle model of this loop.
-``rows_tvalid`` is always high, each of the four tuples of an accepted beat
+``rows_tvalid`` is always high, every beat holds four tuples, each of which
 survives at random and independently, and the arbiter pops one row per slot
 from the fullest FIFO using the registered counts, round-robin among equal
 counts. Half the windows run with each slot phase. With the rule k + 2 at
@@ -569,15 +575,19 @@ cycle 6:
      - 5, 5, 5, 6 (lane 3 over)
 
 ``rows_tready`` in cycle 5 came from the counts of cycle 4, where 3 + 2 <= 5
-held, and the beat accepted in cycle 5 reached a full lane 3. With k + 3 and
-every row surviving, no row is lost at any depth from 4 to 8.
+held, and the beat accepted in cycle 5 reached a full lane 3. With the rule
+of the design and every row surviving, no row is lost at any depth from 2 to
+8, and one beat in eight is accepted at every depth, the rate of one
+insertion per two cycles.
 
 With random survivors the model runs 2,000 windows of 20,000 cycles for each
-depth, after 400 cycles from empty, and reports the worst and the mean share
-of cycles that accept a beat. The goal of 68.2 GB/s is 99.902% of one beat
-per 937.5 ps, so a window of 20,000 cycles may lose at most 19 beats. No run
-overflowed a FIFO. The figures below are from ``python3
-model/credit_model.py`` with its default windows and seed.
+depth from 2 to 8, after 400 cycles from empty, and reports the worst and the
+mean share of cycles that accept a beat. The goal of 68.2 GB/s is 99.902% of
+one beat per 937.5 ps, so a window of 20,000 cycles may lose at most 19
+beats. No run overflowed a FIFO. The figures below are from ``python3
+model/credit_model.py`` with its default windows and seed, which fails on
+any overflow, on a depth that accepts no beat, and when depth 6 misses the
+goal.
 
 .. list-table::
    :header-rows: 1
@@ -589,26 +599,38 @@ model/credit_model.py`` with its default windows and seed.
      - worst (GB/s)
      - mean (GB/s)
    * - one per 4 cycles
+     - 2
+     - 56.910
+     - 57.520
+     - 38.85
+     - 39.27
+   * - one per 4 cycles
+     - 3
+     - 82.665
+     - 83.300
+     - 56.43
+     - 56.87
+   * - one per 4 cycles
      - 4
-     - 97.235
-     - 97.767
-     - 66.38
-     - 66.74
+     - 98.080
+     - 98.415
+     - 66.96
+     - 67.18
    * - one per 4 cycles
      - 5
-     - 99.845
-     - 99.935
-     - 68.16
-     - 68.22
+     - 99.885
+     - 99.949
+     - 68.19
+     - 68.23
    * - one per 4 cycles
      - 6
-     - 99.975
+     - 99.985
      - 99.999
-     - 68.25
+     - 68.26
      - 68.27
    * - one per 4 cycles
      - 7
-     - 99.990
+     - 99.995
      - 100.000
      - 68.26
      - 68.27
@@ -619,38 +641,51 @@ model/credit_model.py`` with its default windows and seed.
      - 68.27
      - 68.27
    * - one per 2.2 cycles
+     - 2
+     - 51.455
+     - 52.043
+     - 35.13
+     - 35.53
+   * - one per 2.2 cycles
+     - 3
+     - 73.330
+     - 74.155
+     - 50.06
+     - 50.62
+   * - one per 2.2 cycles
      - 4
-     - 86.735
-     - 88.090
-     - 59.21
-     - 60.14
+     - 90.105
+     - 91.103
+     - 61.51
+     - 62.19
    * - one per 2.2 cycles
      - 5
-     - 95.210
-     - 96.380
-     - 65.00
-     - 65.80
+     - 96.015
+     - 97.043
+     - 65.55
+     - 66.25
    * - one per 2.2 cycles
      - 6
-     - 97.630
-     - 98.681
-     - 66.65
-     - 67.37
+     - 97.935
+     - 98.890
+     - 66.86
+     - 67.51
    * - one per 2.2 cycles
      - 7
-     - 98.485
-     - 99.482
-     - 67.23
-     - 67.91
+     - 98.530
+     - 99.560
+     - 67.26
+     - 67.97
    * - one per 2.2 cycles
      - 8
-     - 99.205
-     - 99.786
-     - 67.72
-     - 68.12
+     - 99.225
+     - 99.817
+     - 67.74
+     - 68.14
 
 Depths 6, 7 and 8 meet the goal in the worst window. Depth 5 meets it on
-average but not in every window, so it is ruled out. The load of one
+average but not in every window, so it is ruled out, and depths 2 to 4 miss
+it on average too. The load of one
 survivor per 2.2 cycles has no goal.
 
 ``FIFO_DEPTH`` is a parameter of ``kayes_topn`` (accepted range 2 to 8).
@@ -805,6 +840,12 @@ one slot, two cycles. With four survivors in one beat the last one served
 runs stage 0 in c+9 or c+10, and the lanes compare against its root from
 c+10 or c+11.
 
+The target of 8 cycles holds for every surviving row that meets empty
+FIFOs, and the last of four survivors in one beat misses it at 11 cycles.
+The requirements fix one insertion every two cycles, which puts the fourth
+row of a beat at stage 0 six cycles after the first. The block is not
+signed off against this target.
+
 Drain interval
 ~~~~~~~~~~~~~~
 
@@ -833,9 +874,11 @@ hold.
    least 68.2.
 
 ``FIGURE boundary_cycles X``
-   The largest number of cycles from a lone survivor's acceptance on
-   ``rows_*`` to the first cycle in which the lanes compare against a root
-   that its own stage 0 wrote, over both slot phases. Goal: at most 8.
+   The largest number of cycles from the acceptance on ``rows_*`` of a
+   surviving row that meets empty FIFOs to the first cycle in which the
+   lanes compare against a root that its own stage 0 wrote, over both slot
+   phases, for a lone survivor and for the last of four survivors in one
+   beat. Goal: at most 8.
 
 ``FIGURE drain_interval_cycles X``
    The largest number of cycles between consecutive results accepted with
@@ -843,10 +886,9 @@ hold.
 
 The testbench also prints two figures without a goal.
 ``FIGURE dense_ingest_gbps X`` is the ingest figure with probability 1/8.8
-per tuple (one survivor per 2.2 cycles). ``FIGURE burst_boundary_cycles X``
-is the boundary figure for the last of four survivors in one beat. They have
-names of their own because sign-off takes the largest ``boundary_cycles``
-over all runs.
+per tuple (one survivor per 2.2 cycles). ``FIGURE lone_boundary_cycles X``
+is the boundary figure for a lone survivor alone. They have names of their
+own so that the goals take only the figures above.
 
 Both boundary figures can be measured at the ports through INSERTS. A
 probe is a single tuple with columns within the bounds, a key below every
@@ -951,12 +993,27 @@ Each reset port is asynchronous and active low. Inside, each domain has a
   resolves the asynchronous assertion.
 
 All logic uses ``rst_n`` as a synchronous reset. Only the two synchronizer
-cells of each domain have asynchronous pins. Because both edges of ``rst_n``
-fall on clock edges, a reset of one domain changes registers that the other
-domain samples only at the edges at which it samples them anyway, and every
-crossing stays a timed path. A reset that asserted asynchronously inside the
-logic could change the START pulse register between edges and present a
-false write to the core.
+cells of each domain have asynchronous pins. ``rst_async_n`` enters the
+logic only at the ready and valid gates of its domain's ports (Ports,
+below) and at the first reset flip-flop. Through the handshakes it reaches
+the registers of its own domain that a transfer loads:
+
+- in the core, the ingest register and its valid bits, the ready register,
+  the query state, the drain's output buffer and pop request, and RESULTS;
+- in the register side, the address, data and response holding registers,
+  their ready and valid registers, and the read data register.
+
+The register side applies a write from its holding registers and ``rst_n``
+alone, so the START and ABORT pulse registers and the settings bank, which
+the core samples, change only at ``cfg_clk`` edges. Because both edges of
+``rst_n`` fall on clock edges, a reset of one domain changes these
+registers only at the edges at which the core samples them anyway, and every
+crossing stays a timed path. A pulse register that took ``rst_async_n``
+into its input could change between edges and present a partial command to
+a core that keeps running. The register side reads the query state and
+RESULTS in place, so a read whose address is accepted in the core cycle
+after a ``core_rst_n`` fall can return the state or count of either outcome
+of a transfer that the fall cut (Known weaknesses).
 
 The reset covers control state (query state, FIFO counts and pointers, the
 ingest valid bit, stage valid bits, the slot toggle, the write flags and read
@@ -996,8 +1053,10 @@ core is out of reset before ``core_in_reset`` clears, so no pulse reaches a
 core in reset.
 
 A ``cfg_rst_n`` alone clears the pulse registers at a ``cfg_clk`` edge, so the
-core sees either a whole pulse or none. The query in progress keeps running
-on the copies made at START.
+core sees either a whole pulse or none. A write whose address and data were
+both accepted before the fall can still be applied while ``rst_n`` is high,
+and its response is then lost behind the port gate. The query in progress keeps
+running on the copies made at START.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
@@ -1459,13 +1518,35 @@ Sizes and margins
 Known weaknesses
 ----------------
 
-Routed 12 (68ba530, RTL of d0728ce) is the layout of record: built by
-``make signoff`` from an empty build folder in one invocation, it passed
-the whole sign-off and every own check, and its final database is byte
-for byte routed 11's. Routed 8 (fc43a2b) is release 1.0. The first four
-items were read on routed 12, the rest on routed 8, and each names its
-layout.
+The RTL changed at da77333 (Ingest credit, Resets), and no layout of it is
+signed off yet. Routed 12 (68ba530, RTL of d0728ce, before that change) is
+the last layout signed off: built by ``make signoff`` from an empty build
+folder in one invocation, it passed the whole sign-off and every own
+check, and its final database is byte for byte routed 11's. Routed 8
+(fc43a2b) is release 1.0. The first four items concern the RTL of
+da77333. The next four were read on routed 12 and the rest on routed 8,
+and each names its layout.
 
+- The boundary target is missed for the last of several survivors in one
+  beat (Boundary latency).
+- ``core_rst_n`` reaches the query state and RESULTS through the row and
+  result handshakes between edges, and the register side reads both in
+  place, so a read whose address is accepted in the core cycle after the
+  fall can return either outcome of a transfer that the fall cut. Both
+  registers are cleared two or three edges later. Taking the handshakes
+  inside from ``rst_n`` alone would let the block take a transfer that
+  its port refused, so this is left as it is.
+- The top-level bench runs at ``FIFO_DEPTH`` 2 (``make depth``) and 6.
+  Depths 3, 4, 5, 7 and 8 run only in the credit model. At depth 2 only
+  the depth test runs, because three checks of other tests expect
+  ``rows_tready`` to stay high with empty lanes or after a beat
+  (``manual_beat``, ``lone_survivor_stream`` and the ready check of the
+  reset port test), which the credit does not give at depth 2. The last of
+  them does not wait for the lanes to empty, and holds at depth 6 because
+  the counts stay within the credit there.
+- The apply-cycle probe (``make apply``) forms the pulse register inputs
+  from the names and expressions of ``csr_regs``, so a change there must
+  be carried into the bench.
 - Setup is met by 1.3 ps at SS on routed 12, below the post-route
   repair's margin of 5 ps: the input paths from ``results_tready`` (their
   budget taken at a clock pin of 455 ps latency,
