@@ -112,6 +112,23 @@ def main():
     rows = random_rows(generator, 400, keys=lambda g: g.choice([0x1000, 0x2000, 0x3000, 0x3000]), present=0.95)
     written.append(write_case("equal_keys_deep", model.Config(100), beats_of(rows), 0, "N = 100 and three keys, the locator orders the kept rows"))
 
+    # KEYS THAT FIRST DIFFER AT EACH BIT
+    # Random keys nearly always differ in their top bits, so a compare bit further down never
+    # decides. Here the keys rise in one lane, one row per beat, so they enter the heap in order.
+    # For each bit k from 63 down, five keys just below a step at bit k fill the heap of N = 5,
+    # then the key on the step replaces the root and meets a child that first differs from it at
+    # bit k. The next group starts on the step.
+    step_rows = []
+    floor = 0
+    for bit in range(63, -1, -1):
+        edge = floor + (1 << bit)
+        step_rows += [model.Tuple(max(floor, edge - below), 1, 1) for below in (5, 4, 3, 2, 1)]
+        step_rows.append(model.Tuple(edge, 1, 1))
+        floor = edge
+    absent = model.Tuple(0, 0, 0, False)
+    written.append(write_case("key_bit_steps", model.Config(5), [[row, absent, absent, absent] for row in step_rows], 0,
+                              "N = 5 and keys in one lane that first differ from the heap's children at each bit"))
+
     # PRELOADED COUNTERS
     # Only the bench's own RTL build can preload ROWS and INSERTS, so these cases are not in its case list.
     # Half of the rows carry the top key, so every kept row has it and the locators order them.

@@ -1371,7 +1371,7 @@ module kayes_topn_tb;
     string names [$];
     names = '{"n1_random", "n1_spaced", "n1024_full", "n1024_partial", "empty_absent", "empty_filtered", "tkeep_mix",
               "equal_keys", "equal_keys_spaced", "range_edges", "single_beat", "key_extremes", "small_mix",
-              "equal_keys_deep"};
+              "equal_keys_deep", "key_bit_steps"};
     foreach (names[i]) begin
       source_gap_percent = i % 3 == 0 ? 0 : 30;
       sink_ready_percent = i % 2 == 0 ? 100 : 60;
