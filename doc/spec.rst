@@ -1641,7 +1641,9 @@ run unless stated.
   design in SCAN, before the first beat: locators across bits 23, 24, 32,
   33 and 38 with equal keys, ROWS across its wrap at 2^48 and INSERTS
   across its wrap at 2^32. On signoff's own mutant model this run catches
-  all four mutants. It is not a ``signoff`` run, because the sign-off bench
+  all four mutants, on the draw of d0728ce and on that of da77333, where
+  they are 29, 95, 102 and 103 (a build of the preload bench on the
+  mutant model of ``make mutants`` at 8fe21b8). It is not a ``signoff`` run, because the sign-off bench
   may not reach inside the design and the gate-level and mutant simulations
   keep no RTL names, so the four still count as survivors there, and the
   preload cases do not run on the netlists.

@@ -1,9 +1,10 @@
 name,figure,value
-kayes_topn,bench_boundary_cycles,5
+kayes_topn,bench_boundary_cycles,11
 kayes_topn,bench_burst_boundary_cycles,11
-kayes_topn,bench_dense_ingest_gbps,67.32
+kayes_topn,bench_dense_ingest_gbps,67.482
 kayes_topn,bench_drain_interval_cycles,2
 kayes_topn,bench_ingest_gbps,68.267
+kayes_topn,bench_lone_boundary_cycles,5
 kayes_topn,cell_area_um2,8831.7
 kayes_topn,core_area_um2,47143.3
 kayes_topn,die_area_um2,47626.6

@@ -484,3 +484,13 @@ the repair of that stage.
      - 0 (every routing); clearance checks 445, 20, 4, 0 after the main routing and 0 after the repair; sign-off routing and drc passed; rule report 0; final DEF and netlist identical to routed 11's
      - 62,979 placed, 8,832
      - 19_routed_12.rst
+   * - routed 13
+     - da77333 (lane credit and register apply mended), flow of 68ba530 with comments of the reset constraints changed, ``make signoff`` from an empty build folder
+     - clock trunks (stopped in the main routing; GDS out of reach at about 1.7 times routed 12's stage times); trunk check rounds 14, 7, 2, 1, 1 pairs between two trunks
+     - -5.81 (global route, flow's SDC)
+     - -0.014
+     - +9.65 (global route)
+     - 0
+     - not reached
+     - 56,573 synthesized
+     - 20_credit_and_register_apply.rst

@@ -14,31 +14,47 @@ behind an AXI4-Lite port. The block is built flat on ASAP7 at 1,066.7 MHz
 
 ## Status
 
-Routed 12 is the layout of record: `make signoff BACKEND_CORES=14` on a
-clean clone of 68ba530 (RTL frozen at d0728ce), from an empty build
-folder, in one invocation, built every stage to GDS in 4 h 38 min and
-ended `SIGNOFF PASS kayes_topn: 28 passed` with every own check passing
-(5 h 22 min in all, peak 38.9 GB resident):
-the rule report 0, 0, 0 (clock trunks only on M6 and M7, nothing on the
-reserved M7 tracks, no cell without padding), scan shift through all 16
-chains, the four-state runs on the RTL and the final netlist, the
-targets script and the clock delay report. `lock` is not judged in a
-clone outside this checkout; `signoff run --record` on the same build in
-this checkout, beside the locked limits, ended `SIGNOFF PASS kayes_topn: 28 passed` with `lock` passed and renewed
-`runs/signoff.csv`. Run record *Routed 12: one invocation from an empty
-build folder* gives the log lines and figures; the picture above is its
-final database.
+The RTL changed at da77333 to mend two faults that the project's own
+benches show: the lane credit reserved three entries per lane whatever the
+depth, so at `FIFO_DEPTH` 2 `rows_tready` never rose in SCAN, and the
+register side applied a write under a gate that included the asynchronous
+register reset, so a `cfg_rst_n` fall between two `cfg_clk` edges changed
+the inputs of the START and ABORT pulse registers that the core samples.
+`make depth` (the bench at depth 2) and `make apply` (a register reset in
+the apply cycle of a CONTROL write, probing the pulse register inputs) fail
+on the RTL before da77333 and pass on it. Run record *Lane credit at depth
+2 and the register apply* gives the causes, the runs and their lines.
 
-Routed 12's final DEF and netlist are byte for byte those of routed 11,
-which was built from an empty build folder at fd765fc and restarted at
-the post-route repair with the fix of de7a698: at 14 threads the two
-builds gave the same layout.
+No layout of the present RTL is signed off. Routed 13, `make signoff
+BACKEND_CORES=14` on a clean clone of da77333 from an empty build folder,
+built synthesis, placement, the clock tree, global routing and the clock
+trunks in 4 h 17 min and was stopped in the main routing: its stages took
+about 1.7 times as long as routed 12's on this machine, so GDS was out of
+reach. Until a layout of the present RTL passes, the layout figures below
+are routed 12's, on the RTL before the mend, and are marked so.
 
-Setup at SS is met by 1.3 ps on the input paths from `results_tready`
-to `drain/spare_entry[*]` (through `drain/place10698`, a `BUFx10` with
-112 loads), under the repair's margin of 5 ps; hold at FF by 5.1 ps. The
-specification's section *Known weaknesses* lists these and what is met
-with little margin or not tested.
+Routed 12 is the last layout signed off: `make signoff BACKEND_CORES=14`
+on a clean clone of 68ba530 (RTL of d0728ce, before the mend), from an
+empty build folder, in one invocation, built every stage to GDS in 4 h 38
+min and ended `SIGNOFF PASS kayes_topn: 28 passed` with every own check
+passing (5 h 22 min in all, peak 38.9 GB resident). `signoff run --record`
+on the same build beside the locked limits ended `SIGNOFF PASS kayes_topn:
+28 passed` with `lock` passed (run record *Routed 12: one invocation from
+an empty build folder*). The picture above is its final database.
+
+The boundary target is missed and the block is not signed off against it:
+the last of four survivors in one beat that meets empty FIFOs sets the
+boundary 11 cycles after its beat, against at most 8 (a lone survivor
+takes 5). One insertion every two cycles, which the requirements fix, puts
+the fourth row of a beat at stage 0 six cycles after the first.
+`signoff/pending` holds the goal `bench_max_boundary_cycles` with this
+figure, so a whole `signoff run` can end SIGNOFF OPEN at best.
+
+On routed 12, setup at SS is met by 1.3 ps on the input paths from
+`results_tready` to `drain/spare_entry[*]` (through `drain/place10698`, a
+`BUFx10` with 112 loads), under the repair's margin of 5 ps, and hold at
+FF by 5.1 ps. The specification's section *Known weaknesses* lists these
+and what is met with little margin or not tested.
 
 Earlier layouts: routed 10 (dcd6fc7, from an empty build folder) held
 the trunks without a clearance and failed sign-off's routing and drc
@@ -46,69 +62,82 @@ checks on 488 violations between trunks and other nets; the clearance
 trial (0f48e70) passed sign-off with 1 trunk segment off M6 and M7;
 release 1.0 (fc43a2b, routed 8) passed sign-off with 206.
 
-The RTL is frozen at d0728ce: `rtl/`, `design.json` and `constraints/` are
-unchanged since then, and an RTL change needs a reason from a report, a
-review or a failing test.
+The RTL was frozen at d0728ce and changed at da77333 for the two faults
+above. Any further RTL change needs a reason from a report, a review or a
+failing test.
 
 ## Targets
 
-Each figure names its run and the commit whose flow made it. Routed 12 is
-the build of 68ba530 above; its sign-off figures are from `signoff run`
-in its `make signoff` (the recording run in this checkout gave the same
-figures, run record *Routed 12: one invocation from an empty build
-folder*), and its own checks ran in the same invocation. Its stages up to
-global routing are the same as routed 7's (501affa), so the placement,
-tree and global-route rows name routed 7. Figures marked (est.) rest on
-the typical-only fakeram views and are estimates.
+Each figure names its run and the commit whose flow made it. Figures of
+routed 12 (68ba530) are of the RTL before the mend (d0728ce); its sign-off
+figures are from `signoff run` in its `make signoff`, its own checks ran
+in the same invocation, and its stages up to global routing are the same
+as routed 7's (501affa), so those rows name routed 7. Figures of the
+present RTL (da77333) name the run that made them: routed 13's flow logs
+up to the stage it reached, the bench runs of `signoff` (`make bench` at
+da77333, and a run with `goals` added at 2248be2), `make mutants` at
+8fe21b8, CI rehearsals of 2248be2 and 8fe21b8 (`.ci/run` on a clean clone
+with an empty HOME), and the benches outside `signoff`. Figures marked (est.) rest on the typical-only
+fakeram views and are estimates.
 
 | target | goal | measured | state |
 |---|---|---|---|
-| `core_clk` setup at SS, placed | WNS no worse than -47 ps | -2.71 ps (TNS -0.03 ns) (est.); routed 7, 501affa | met |
-| setup and hold after the clock tree | 0 ps | setup -3.78 ps (TNS -0.03 ns) at SS, hold +8.05 ps at FF, 2,363 hold buffers (7,111 on routed 6) (est.); routed 7, 501affa | open at this stage; met after routing |
-| setup and hold at global route | 0 ps | setup -1.70 ps (TNS -0.006 ns), hold +9.26 ps, 114 hold buffers (est.); routed 7, 501affa | open at this stage; met after routing |
-| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup +1.3 ps at SS (`results_tready` to `drain/spare_entry[31]`), +119.4 ps at TT, +173.3 ps at FF (func); hold +5.3 ps at SS, +11.4 ps at TT, +5.1 ps at FF (est.); routed 12, 68ba530 | met |
-| slew (`signoff` electrical) | at most 320 ps | 0 pins over; worst 318.7 ps at SS (`heap/_15194_/B1`), 290.7 at TT, 306.5 at FF, both modes; routed 12, 68ba530 | met |
-| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 30.1 ps at SS, 22.9 at TT, 18.2 at FF; clock slew 37.1 ps; routed 12, 68ba530 | met |
-| detailed routing | no violation | trunk passes 0 violations (31 passes, the trunk check's second round finding no pair), main route 0, every clearance and repair routing 0 (as the router counts); clearance checks (drt::check_drc, trunks as routed nets) 445, 20, 4, 0 markers between trunks and other nets after the main routing, 0 after the repair; sign-off routing 0 violations, 644.9 mm of wire, 816,694 vias; routed 12, 68ba530 | met |
-| placement, macros, grid, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers); routed 12, 68ba530 | met |
-| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | passed; routed 12, 68ba530 | met |
-| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.89 mV) on VDD (est.); routed 12, 68ba530 | met |
-| power (`signoff` power) | recorded | 67.7 mW on the bench workload, 52.4 mW of it in the macros (est.); routed 12, 68ba530 | |
-| ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s; routed 12, 68ba530 (RTL of d0728ce) | met |
-| boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles | 5 cycles; routed 12, 68ba530 | met |
-| drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles; routed 12, 68ba530 | met |
-| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL; gatesim passed; routed 12, 68ba530 | met |
-| preload bench (`make preload`) | passes | passes; on signoff's mutant model it catches the four locator mutants that signoff counts as survivors; CI run of 0cbdbb2 | met |
-| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258); routed 12, 68ba530 | met |
-| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20; routed 12, 68ba530 | met |
-| cells, synthesized | estimate about 50,000; limit 100,000 | 56,621 at `FIFO_DEPTH` 6, the floor of the ingest credit (51,391 as the size check counts, without buffers and ties); 62,979 placed after the tree and repairs (67,925 on routed 6); routed 12, 68ba530 | estimate corrected: 13% over it, 2.8% as the size check counts (specification, *Planned size*); under the limit |
-| die area | at most 47,627 um2 | 47,626.6 um2, the bounding box; routed 12, 68ba530 (`lock` passed in the recording run beside the locked limits) | met |
-| SLVT share | at most 32% of cells | 2.3% (1,471 of 62,906 cells); routed 12, 68ba530 | met |
-| starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 53.6% routed; routed 12, 68ba530 | met |
-| scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted; routed 12, 68ba530 | met |
-| four-state run, no control output unknown after reset | none unknown | none, on the RTL and the final netlist; routed 12, 68ba530 | met |
-| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 0, 0, 0 (820 trunk nets, 9,777 trunk wire segments); routed 12, 68ba530. Earlier: 1 on the clearance trial (0f48e70), 11 on repair trial 3 and routed 9, 206 on routed 8 | met |
-| `signoff run` whole | SIGNOFF PASS | `SIGNOFF PASS kayes_topn: 28 passed` in the one `make signoff` from an empty build folder (`lock` not judged in the clone); `signoff run --record` on the same build in this checkout, beside the locked limits: `SIGNOFF PASS kayes_topn: 28 passed`, `lock` passed (`record` is not judged in a recording run); routed 12, 68ba530 | met |
+| `core_clk` setup at SS, placed | WNS no worse than -47 ps | -2.68 ps (TNS -0.03 ns) (est.); routed 13, da77333. Before the mend -2.71 ps (TNS -0.03 ns); routed 7, 501affa | met |
+| setup and hold after the clock tree | 0 ps | setup -3.20 ps (TNS -0.015 ns) at SS, hold +7.22 ps at FF (est.); routed 13, da77333. Before the mend setup -3.78 ps (TNS -0.03 ns), hold +8.05 ps, 2,363 hold buffers (7,111 on routed 6) (est.); routed 7, 501affa | open at this stage |
+| setup and hold at global route | 0 ps | setup -5.81 ps (TNS -0.014 ns), hold +9.65 ps, overflow 0 (est.); routed 13, da77333. Before the mend setup -1.70 ps (TNS -0.006 ns), hold +9.26 ps, 114 hold buffers (est.); routed 7, 501affa | open at this stage |
+| setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup +1.3 ps at SS (`results_tready` to `drain/spare_entry[31]`), +119.4 ps at TT, +173.3 ps at FF (func); hold +5.3 ps at SS, +11.4 ps at TT, +5.1 ps at FF (est.); routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
+| slew (`signoff` electrical) | at most 320 ps | 0 pins over; worst 318.7 ps at SS (`heap/_15194_/B1`), 290.7 at TT, 306.5 at FF, both modes; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
+| clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 30.1 ps at SS, 22.9 at TT, 18.2 at FF; clock slew 37.1 ps; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
+| detailed routing | no violation | trunk passes 0 violations (31 passes, the trunk check's second round finding no pair), main route 0, every clearance and repair routing 0 (as the router counts); clearance checks (drt::check_drc, trunks as routed nets) 445, 20, 4, 0 markers between trunks and other nets after the main routing, 0 after the repair; sign-off routing 0 violations, 644.9 mm of wire, 816,694 vias; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
+| placement, macros, grid, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers); routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
+| gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | size, structure, equiv, crossings and rtl passed on routed 13's global-route database, da77333 (`signoff run --only` with the final database's name changed to `5_1_grt.odb` in a copy of the configuration, in the build folder); sdc, constrained and exceptions passed in the early run on the placed database, CI rehearsal of 2248be2; all eight passed on routed 12, 68ba530, RTL before the mend | met for what was run; gatesim open for da77333 |
+| static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.89 mV) on VDD (est.); routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
+| power (`signoff` power) | recorded | 67.7 mW on the bench workload, 52.4 mW of it in the macros (est.); routed 12, 68ba530, RTL before the mend | |
+| ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s; bench run with goals, 2248be2 (RTL of da77333). Routed 12's run gave the same | met |
+| boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles for every surviving row that meets empty FIFOs | 11 cycles, the last of four survivors in one beat; 5 cycles for a lone survivor (`lone_boundary_cycles`); bench run with goals, 2248be2 (RTL of da77333) | missed; pending in `signoff/pending`, not signed off against this target |
+| drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles; bench run with goals, 2248be2 (RTL of da77333) | met |
+| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL of da77333 (`make bench` at da77333, and the bench run with goals at 2248be2); gatesim passed on routed 12, 68ba530, RTL before the mend; no netlist of da77333 simulated | met on the RTL; netlists open for da77333 |
+| bench at `FIFO_DEPTH` 2 (`make depth`) | passes | passes (11 s); fails on the RTL before da77333 (STATE 2 after 544 cycles); fa43be7 | met |
+| register reset in the apply cycle of a CONTROL write (`make apply`) | pulse register inputs hold between edges | hold at all six offsets, START and ABORT; on the RTL before da77333 they go from 1010 to 0000 between edges; fa43be7 | met |
+| credit model (`make credit-model`) | no overflow at depths 2 to 8; depth 6 meets the ingest goal | no overflow, every depth takes beats; depth 6 worst window 99.985% (68.26 GB/s); f86f802 | met |
+| preload bench (`make preload`) | passes | passes on the RTL of da77333, CI rehearsal of 2248be2; on signoff's mutant model of `make mutants` at 8fe21b8 it catches the four locator mutants that signoff counts as survivors (29, 95, 102, 103) | met |
+| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258); `make mutants` at 8fe21b8 (RTL of da77333) | met |
+| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20; `make mutants` at 8fe21b8 (RTL of da77333). The draw on da77333 holds a stage 0 compare mutant (34) that survived until the case `key_bit_steps` of 8fe21b8 (28 of 30 at 2248be2) | met |
+| cells, synthesized | estimate about 50,000; limit 100,000 | 56,573 at `FIFO_DEPTH` 6, the floor of the ingest credit (`synth_cells`); `signoff` on routed 13's global-route database, da77333. Before the mend 56,621 (51,391 as the size check counts, without buffers and ties) and 62,979 placed after the tree and repairs (67,925 on routed 6); routed 12, 68ba530 | estimate corrected: 13% over it, 2.8% as the size check counts (specification, *Planned size*); under the limit |
+| die area | at most 47,627 um2 | 47,626.6 um2, the bounding box, the outline that routed 13 keeps; routed 12, 68ba530 (`lock` passed in the recording run beside the locked limits) | met |
+| SLVT share | at most 32% of cells | 2.3% (1,471 of 62,906 cells); routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
+| starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 53.6% routed; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
+| scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
+| four-state run, no control output unknown after reset | none unknown | none on the RTL of da77333 (`make four-state-sim` at 2248be2); none on routed 12's final netlist, 68ba530, RTL before the mend | met on the RTL; netlist open for da77333 |
+| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 0, 0, 0 (820 trunk nets, 9,777 trunk wire segments); routed 12, 68ba530, RTL before the mend. Earlier: 1 on the clearance trial (0f48e70), 11 on repair trial 3 and routed 9, 206 on routed 8 | met before the mend; open for da77333 |
+| `signoff run` whole | SIGNOFF PASS | `SIGNOFF PASS kayes_topn: 28 passed` in the one `make signoff` from an empty build folder (`lock` not judged in the clone); `signoff run --record` on the same build in this checkout, beside the locked limits: `SIGNOFF PASS kayes_topn: 28 passed`, `lock` passed (`record` is not judged in a recording run); routed 12, 68ba530, RTL before the mend. No whole run on a layout of da77333; with the boundary goal pending it can end SIGNOFF OPEN at best | met before the mend; open for da77333 |
 
 ## Closed and open
 
-Closed on routed 12 (68ba530): every `signoff` check (`lock` in the
-recording run beside the locked limits), the bench goals, coverage,
-mutants, and the own checks: the rule report (0, 0, 0), scan shift, the
-four-state runs, the targets that `signoff` does not measure and the
-clock delay report. The preload bench passes (CI). Closed on routed 8
-(release 1.0): every `signoff` check. `make handoff` builds every
-hand-off view from the final database; its views of record are routed
-8's (release 1.0), not yet routed 12's.
+Closed on the RTL of da77333: the sign-off bench (15 of 15), coverage,
+mutants, the preload bench, the bench at `FIFO_DEPTH` 2, the register reset
+in the apply cycle, the credit model at every depth from 2 to 8, the
+four-state run on the RTL, the early constraint run on a placed database
+(CI), and `signoff`'s size, structure, equiv, crossings and rtl checks on
+routed 13's global-route database.
 
-Nothing is pending: `signoff/pending` held only the rule report's row, removed when routed 12 read it at 0, 0, 0, and no bench item is pending, so there is no `tb/pending`.
+Open for da77333: a layout and the whole `signoff run` on it, and every
+own check on a layout (rule report, scan shift, the four-state run on the
+final netlist, the targets script and the clock delay report). Routed 12
+closed all of them on the RTL before the mend (68ba530), and `make
+handoff`'s views of record are routed 8's (release 1.0).
 
-Weak but met: setup at SS by 1.3 ps on the `results_tready` input paths
-(under the repair's margin of 5 ps), slew at SS 1.3 ps under its limit at
-one pin, hold at FF by 5.1 ps; the four locator mutants that `signoff`
-counts as survivors (29 of 30, 17 of 20), which only the preload bench
-catches. These and what is not simulated are in the specification's
-section *Known weaknesses*.
+Missed: the boundary target, at 11 cycles for the last of four survivors
+in one beat. It is the only row of `signoff/pending`, and the block is not
+signed off against it. No bench item is pending, so there is no
+`tb/pending`.
+
+Weak but met on routed 12 (RTL before the mend): setup at SS by 1.3 ps on
+the `results_tready` input paths (under the repair's margin of 5 ps), slew
+at SS 1.3 ps under its limit at one pin, hold at FF by 5.1 ps. Weak on the
+RTL of da77333: the four locator mutants that `signoff` counts as
+survivors, which only the preload bench catches. These and what is not
+simulated are in the specification's section *Known weaknesses*.
 
 ## Release 1.0
 
@@ -153,9 +182,11 @@ OpenROAD-flow-scripts in `$FLOW_HOME` and the ASAP7 platform, Yosys with
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, coverage and mutants; the preload bench; the flow through placement with its checks; the early constraint run on the placed database |
+| `make ci` | the test command: lock, design, bench, coverage and mutants; the preload, depth and apply benches; the flow through placement with its checks; the early constraint run on the placed database |
 | `make bench` | the top-level bench on the RTL through `signoff` |
 | `make preload` | the top-level bench on the RTL with ROWS and INSERTS set inside the design (locator bits 23 to 38, both wraps), outside `signoff` |
+| `make depth` | the top-level bench on the RTL at `FIFO_DEPTH` 2, outside `signoff` |
+| `make apply` | the top-level bench on the RTL with a register reset in the apply cycle of a CONTROL write, probing the pulse register inputs inside the design, outside `signoff` |
 | `make place` | synthesis, floorplan and placement under `build/flow/` |
 | `make cts`, `make grt`, `make route`, `make eco`, `make finish`, `make gds` | clock trees, global and detailed routing (the clock trunks first, in passes), the clock trunk clearance after the main routing and after the post-route repair (two passes, each routed, then the supply step), fill and final reports, GDS, each stage saving its database |
 | `make signoff` | rebuilds what is missing up to GDS, then the whole `signoff run` and the own checks |
