@@ -108,7 +108,7 @@ fakeram views and are estimates.
 | SLVT share | at most 32% of cells | 2.3% (1,471 of 62,906 cells); routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
 | starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 53.6% routed; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
 | scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
-| four-state run, no control output unknown after reset | none unknown | none on the RTL of da77333 (`make four-state-sim` at 2248be2); none on routed 12's final netlist, 68ba530, RTL before the mend | met on the RTL; netlist open for da77333 |
+| four-state run, no control output unknown after reset | none unknown | none on the RTL of da77333 (`make four-state-sim` at da77333); none on routed 12's final netlist, 68ba530, RTL before the mend | met on the RTL; netlist open for da77333 |
 | rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 0, 0, 0 (820 trunk nets, 9,777 trunk wire segments); routed 12, 68ba530, RTL before the mend. Earlier: 1 on the clearance trial (0f48e70), 11 on repair trial 3 and routed 9, 206 on routed 8 | met before the mend; open for da77333 |
 | `signoff run` whole | SIGNOFF PASS | `SIGNOFF PASS kayes_topn: 28 passed` in the one `make signoff` from an empty build folder (`lock` not judged in the clone); `signoff run --record` on the same build in this checkout, beside the locked limits: `SIGNOFF PASS kayes_topn: 28 passed`, `lock` passed (`record` is not judged in a recording run); routed 12, 68ba530, RTL before the mend. No whole run on a layout of da77333; with the boundary goal pending it can end SIGNOFF OPEN at best | met before the mend; open for da77333 |
 
@@ -148,7 +148,8 @@ rule report. In the project checkout beside the locked limits, `make
 handoff` built all 13 hand-off views from it, and `signoff run --release`
 ended `SIGNOFF PASS kayes_topn: 29 passed` (47 min 45 s); a separate
 `signoff run --record` renewed `runs/signoff.csv` then (it now holds
-routed 12's figures, from a recording run on that layout). Run record *Setup and
+routed 12's layout figures, from a recording run on that layout, and the
+bench figures of 8fe21b8). Run record *Setup and
 port skew in the post-route repair, and release 1.0* gives the commands,
 times and verdict lines.
 
