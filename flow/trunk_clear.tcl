@@ -21,9 +21,12 @@
 #   trunks as routed nets. Every marker between a trunk and another net
 #   adds its box, grown by CLEAR_GROW um, to the keep-out list CLEAR_BOXES,
 #   which grows from round to round, so that a wire once moved does not
-#   come back. A marker between two trunks and no other net (the trunk
-#   passes hold the other trunks as well) adds the one with fewer pins to
-#   the list CLEAR_FREE. A marker that names one trunk alone is listed and left: no
+#   come back. A marker between two trunks and no other net adds both
+#   trunks to the list CLEAR_FREE, since with one of the two held such a
+#   marker can stay (on da77333, a Corner Spacing on M6 between two
+#   trunks' via landings stayed through the trunk passes, and through two
+#   rounds here with the trunk of fewer pins free). A marker that names
+#   one trunk alone is listed and left: no
 #   other net can move for it, and sign-off's routing check on routed 10
 #   (dcd6fc7) listed none of the 34 that this check finds on its
 #   main-routed database (its report names two nets for each of its 488
@@ -100,13 +103,7 @@ if { $::env(CLEAR_MODE) == "check" } {
       lappend boxes [concat $box $on_trunks]
     } elseif { [llength $on_trunks] > 1 } {
       lappend pairs $where
-      # The trunk with fewer pins goes free.
-      set pins {}
-      foreach name $on_trunks {
-        set net [$block findNet $name]
-        lappend pins [list [llength [$net getITerms]] $name]
-      }
-      lappend free [lindex [lsort -index 0 -integer [lsort -index 1 $pins]] 0 1]
+      lappend free {*}$on_trunks
     } else {
       lappend alone $where
     }
