@@ -1519,7 +1519,9 @@ Known weaknesses
 ----------------
 
 The RTL changed at da77333 (Ingest credit, Resets), and no layout of it is
-signed off yet. Routed 12 (68ba530, RTL of d0728ce, before that change) is
+signed off yet. Routed 13 (da77333, flow of 9067969) reached GDS with 5
+segments of one clock trunk on M4 and M5, which the rule report counts
+(Physical rules); its whole sign-off has not run. Routed 12 (68ba530, RTL of d0728ce, before that change) is
 the last layout signed off: built by ``make signoff`` from an empty build
 folder in one invocation, it passed the whole sign-off and every own
 check, and its final database is byte for byte routed 11's. Routed 8

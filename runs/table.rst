@@ -494,3 +494,13 @@ the repair of that stage.
      - not reached
      - 56,573 synthesized
      - 20_credit_and_register_apply.rst
+   * - routed 13, taken on
+     - da77333, the same build folder taken on by the content stamps; clearance of 9067969 (both trunks of a pair freed), restarted from the main-routed database
+     - GDS; rule report 5, 0, 0 (five segments of the freed trunk ``clknet_0_heap/level2_node[15].entry_clk`` on M4 and M5); no whole sign-off run; main route 0 violations; clearance rounds 336, 2, 0 markers between a trunk and another net and 1, 0, 0 pairs between two trunks (at ef25673 the pair stayed through two rounds)
+     - +5.54 (flow's timer and SDC, after the repair)
+     - 
+     - +5.04 (flow's timer, after the repair)
+     - 0
+     - main route 0, clearance and repair routings 0 (as the router counts)
+     - not read
+     - 21_routed_13.rst

@@ -25,13 +25,25 @@ the apply cycle of a CONTROL write, probing the pulse register inputs) fail
 on the RTL before da77333 and pass on it. Run record *Lane credit at depth
 2 and the register apply* gives the causes, the runs and their lines.
 
-No layout of the present RTL is signed off. Routed 13, `make signoff
-BACKEND_CORES=14` on a clean clone of da77333 from an empty build folder,
-built synthesis, placement, the clock tree, global routing and the clock
-trunks in 4 h 17 min and was stopped in the main routing: its stages took
-about 1.7 times as long as routed 12's on this machine, so GDS was out of
-reach. Until a layout of the present RTL passes, the layout figures below
-are routed 12's, on the RTL before the mend, and are marked so.
+No layout of the present RTL is signed off. Routed 13 builds da77333 in
+one build folder, taken on over four invocations by the flow's content
+stamps (run record *Routed 13: the mended RTL through routing*):
+synthesis, placement, the clock tree, global routing and the clock trunks,
+then the main routing (0 violations), then the clock trunk clearance. At
+ef25673 the clearance could not part one pair of trunks (a Corner Spacing
+on M6 that stayed with one of the two held) and would have failed; since
+9067969 it frees both trunks of such a pair, and its second check found
+no pair and 2 markers between a trunk and another net, its third none.
+The post-route repair, its routings (0 violations) and the clearance
+after it (no marker) followed, up to the final database. On that
+database the rule report fails: the freed trunk
+`clknet_0_heap/level2_node[15].entry_clk` took 5 segments on M4 and M5
+(trunks run on M6 and M7 alone; routed 12: 0). GDS was written, and the
+fourth invocation ended with exit status 0. The whole `signoff run` and
+the other own checks on it are still to come. The
+stages take about 1.7 times as long as routed 12's on this machine. Until
+a layout of the present RTL passes, the layout figures below are routed
+12's, on the RTL before the mend, and are marked so.
 
 Routed 12 is the last layout signed off: `make signoff BACKEND_CORES=14`
 on a clean clone of 68ba530 (RTL of d0728ce, before the mend), from an
@@ -40,7 +52,8 @@ min and ended `SIGNOFF PASS kayes_topn: 28 passed` with every own check
 passing (5 h 22 min in all, peak 38.9 GB resident). `signoff run --record`
 on the same build beside the locked limits ended `SIGNOFF PASS kayes_topn:
 28 passed` with `lock` passed (run record *Routed 12: one invocation from
-an empty build folder*). The picture above is its final database.
+an empty build folder*). The picture above is routed 13's final
+database (da77333, 9067969), which is not signed off.
 
 The boundary target is missed and the block is not signed off against it:
 the last of four survivors in one beat that meets empty FIFOs sets the
@@ -88,7 +101,7 @@ fakeram views and are estimates.
 | setup and hold, routed, repaired and extracted, both modes, SS/TT/FF (`signoff` slack) | 0 ps | setup +1.3 ps at SS (`results_tready` to `drain/spare_entry[31]`), +119.4 ps at TT, +173.3 ps at FF (func); hold +5.3 ps at SS, +11.4 ps at TT, +5.1 ps at FF (est.); routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
 | slew (`signoff` electrical) | at most 320 ps | 0 pins over; worst 318.7 ps at SS (`heap/_15194_/B1`), 290.7 at TT, 306.5 at FF, both modes; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
 | clock trees (`signoff` clocks) | port skew at most 46.9 ps, clock slew at most 60 ps at TT | port skew 30.1 ps at SS, 22.9 at TT, 18.2 at FF; clock slew 37.1 ps; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
-| detailed routing | no violation | trunk passes 0 violations (31 passes, the trunk check's second round finding no pair), main route 0, every clearance and repair routing 0 (as the router counts); clearance checks (drt::check_drc, trunks as routed nets) 445, 20, 4, 0 markers between trunks and other nets after the main routing, 0 after the repair; sign-off routing 0 violations, 644.9 mm of wire, 816,694 vias; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
+| detailed routing | no violation | Routed 13 at 9067969, da77333, up to the final database: trunk passes 0 violations (the trunk check left one pair between two trunks after five rounds), main route 0, every clearance and repair routing 0 (as the router counts); clearance checks (drt::check_drc, trunks as routed nets) 336, 2, 0 markers between trunks and other nets and 1, 0, 0 pairs between two trunks after the main routing, 0 and 0 after the repair; no sign-off routing run. Routed 12, 68ba530, RTL before the mend: trunk passes 0 (31 passes, the trunk check's second round finding no pair), main route 0, every clearance and repair routing 0; clearance checks 445, 20, 4, 0 markers after the main routing, 0 after the repair; sign-off routing 0 violations, 644.9 mm of wire, 816,694 vias | met before the mend; open for da77333 (no sign-off routing run) |
 | placement, macros, grid, drc, lvs, parasitics, corners (`signoff`) | pass | passed (drc: 0 judged markers); routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
 | gatesim, equiv, rtl, structure, crossings, sdc, constrained, exceptions (`signoff`) | pass | size, structure, equiv, crossings and rtl passed on routed 13's global-route database, da77333 (`signoff run --only` with the final database's name changed to `5_1_grt.odb` in a copy of the configuration, in the build folder); sdc, constrained and exceptions passed in the early run on the placed database, CI rehearsal of 2248be2; all eight passed on routed 12, 68ba530, RTL before the mend | met for what was run; gatesim open for da77333 |
 | static IR drop (`signoff` ir) | at most 3% per rail | 0.98% (6.89 mV) on VDD (est.); routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
@@ -109,7 +122,7 @@ fakeram views and are estimates.
 | starting utilization over the L | 52% | 51.5% (cells 8,028 um2, macros 11,842 um2); 53.6% routed; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
 | scan shift through every chain (`make scan-shift-sim`) | all chains | 16 chains of 573 or 574, 9,170 flip-flops, all shifted; routed 12, 68ba530, RTL before the mend | met before the mend; open for da77333 |
 | four-state run, no control output unknown after reset | none unknown | none on the RTL of da77333 (`make four-state-sim` at da77333); none on routed 12's final netlist, 68ba530, RTL before the mend | met on the RTL; netlist open for da77333 |
-| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 0, 0, 0 (820 trunk nets, 9,777 trunk wire segments); routed 12, 68ba530, RTL before the mend. Earlier: 1 on the clearance trial (0f48e70), 11 on repair trial 3 and routed 9, 206 on routed 8 | met before the mend; open for da77333 |
+| rule report (trunks off M6/M7, shapes on reserved M7 tracks, missing padding) | 0, 0, 0 | 5, 0, 0 (750 trunk nets, 9,221 trunk wire segments; the 5 on the trunk that the clearance freed); routed 13 at 9067969, da77333, on its final database, the report run by hand (`scripts/rule_report.tcl`). 0, 0, 0 (820 trunk nets, 9,777 trunk wire segments); routed 12, 68ba530, RTL before the mend. Earlier: 1 on the clearance trial (0f48e70), 11 on repair trial 3 and routed 9, 206 on routed 8 | met before the mend; missed on routed 13 (5), da77333 |
 | `signoff run` whole | SIGNOFF PASS | `SIGNOFF PASS kayes_topn: 28 passed` in the one `make signoff` from an empty build folder (`lock` not judged in the clone); `signoff run --record` on the same build in this checkout, beside the locked limits: `SIGNOFF PASS kayes_topn: 28 passed`, `lock` passed (`record` is not judged in a recording run); routed 12, 68ba530, RTL before the mend. No whole run on a layout of da77333; with the boundary goal pending it can end SIGNOFF OPEN at best | met before the mend; open for da77333 |
 
 ## Closed and open
@@ -121,9 +134,13 @@ four-state run on the RTL, the early constraint run on a placed database
 (CI), and `signoff`'s size, structure, equiv, crossings and rtl checks on
 routed 13's global-route database.
 
-Open for da77333: a layout and the whole `signoff run` on it, and every
-own check on a layout (rule report, scan shift, the four-state run on the
-final netlist, the targets script and the clock delay report). Routed 12
+Open for da77333: routed 13 reached GDS (9067969), but the whole
+`signoff run` on it and the own checks (scan shift, the four-state run on
+the final netlist, the targets script and the clock delay report) have
+not run. Its rule report, run by hand on the final database, fails with 5
+segments of one clock trunk on M4 and M5, left there when the clearance
+freed that trunk to part it from another (run record *Routed 13: the
+mended RTL through routing*). Routed 12
 closed all of them on the RTL before the mend (68ba530), and `make
 handoff`'s views of record are routed 8's (release 1.0).
 
