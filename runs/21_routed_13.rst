@@ -180,3 +180,22 @@ trunk pass (which routes on M6 and M7 with every other net held), and
 check once more; or have the trunk stage's check send both trunks of a
 pair to another pass, which restarts the trunk stage and the main routing
 (about 4 h here).
+
+Sign-off's timing group on the GDS
+----------------------------------
+
+``signoff run signoff/kayes_topn.toml --only timing -j 14 --out
+build/signoff_timing`` in the project checkout, its ``build/`` pointed at
+routed 13's build folder, from 07:11:
+
+::
+
+   PASS  parasitics   3 of 3 items passed, 583 s
+   PASS  electrical   13 of 13 items passed, 583 s
+   PASS  slack        39 of 39 items passed, 584 s
+   PASS  corners      11 of 11 items passed, 584 s
+
+So setup and hold are met at every corner and mode and no pin is over
+the slew limit, by sign-off's own timing. The clocks check had not ended
+when the run was stopped at 07:33, so it has no verdict, and the slack
+figures were not read.

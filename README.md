@@ -39,8 +39,11 @@ after it (no marker) followed, up to the final database. On that
 database the rule report fails: the freed trunk
 `clknet_0_heap/level2_node[15].entry_clk` took 5 segments on M4 and M5
 (trunks run on M6 and M7 alone; routed 12: 0). GDS was written, and the
-fourth invocation ended with exit status 0. The whole `signoff run` and
-the other own checks on it are still to come. The
+fourth invocation ended with exit status 0. `signoff run --only timing`
+on it passed parasitics, electrical, slack and corners (setup, hold and
+slew met at every corner and mode) and was stopped before its clocks
+check ended. The whole `signoff run` and the other own checks on it are
+still to come. The
 stages take about 1.7 times as long as routed 12's on this machine. Until
 a layout of the present RTL passes, the layout figures below are routed
 12's, on the RTL before the mend, and are marked so.
