@@ -840,7 +840,7 @@ one slot, two cycles. With four survivors in one beat the last one served
 runs stage 0 in c+9 or c+10, and the lanes compare against its root from
 c+10 or c+11.
 
-The target of 8 cycles holds for every surviving row that meets empty
+The target of 8 cycles applies to every surviving row that meets empty
 FIFOs, and the last of four survivors in one beat misses it at 11 cycles.
 The requirements fix one insertion every two cycles, which puts the fourth
 row of a beat at stage 0 six cycles after the first. The block is not
@@ -1494,14 +1494,14 @@ Sizes and margins
      - 2,048 cycles
      - one pop per slot
    * - boundary latency
-     - 4 or 5 cycles
-     - 3 cycles under the goal of 8
+     - 11 cycles (4 or 5 for a lone survivor)
+     - 3 cycles over the goal of 8
    * - drain interval
      - 2 cycles
      - equal to the goal by construction
    * - ingest, one survivor per 4 cycles
-     - worst 99.975% at depth 6
-     - goal 99.902%, at most 5 of the 19 beats a window may lose
+     - worst 99.985% at depth 6
+     - goal 99.902%, at most 3 of the 19 beats a window may lose
    * - synthesized cells
      - 56,621
      - the planned size at ``FIFO_DEPTH`` 6 (Planned size), under the
