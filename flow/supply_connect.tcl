@@ -6,10 +6,10 @@
 # grid check failed on them. This step ties every cell's supply pins with the
 # marks lifted, restores the marks, and fails if any supply pin is left on no
 # net. The cells sit on the rails, so no wire changes. It reads
-# 5_7_clear.odb and writes 5_route.odb, the routed result that ORFS's
+# 5_7_mend_clear.odb and writes 5_route.odb, the routed result that ORFS's
 # finishing steps read.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_7_clear.odb 5_1_grt.sdc
+load_design 5_7_mend_clear.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
 set marked {}
