@@ -28,7 +28,7 @@ BACKEND_ECO = $(addprefix $(FLOW_ROOT)/flow/,eco_parasitics.tcl eco_swap.tcl eco
 BACKEND_ECO_SKEW = $(addprefix $(FLOW_ROOT)/flow/,eco_swap.tcl eco_skew.tcl eco_slew.tcl eco_extract.tcl eco_lock.tcl eco_commit.tcl routing_layers.tcl padding.tcl)
 BACKEND_ECO_ROUTE = $(addprefix $(FLOW_ROOT)/flow/,eco_route.tcl eco_extract.tcl trunk_hold.tcl reserved_check.tcl)
 BACKEND_CLEAR = $(addprefix $(FLOW_ROOT)/flow/,trunk_clear.tcl trunk_hold.tcl reserved_check.tcl)
-BACKEND_MEND = $(addprefix $(FLOW_ROOT)/flow/,trunk_mend.tcl trunk_hold.tcl reserved_check.tcl)
+BACKEND_MEND = $(addprefix $(FLOW_ROOT)/flow/,trunk_mend.tcl trunk_hold.tcl)
 BACKEND_FINISH = $(FLOW_ROOT)/flow/finish.tcl
 BACKEND_STAMPS = $(BACKEND_HOME)/stamps
 STAMP_INPUTS_cts = $(BACKEND_CTS)
@@ -192,43 +192,12 @@ $(BACKEND_RESULTS)/5_7_clear.odb: $(BACKEND_RESULTS)/5_7_eco_route.odb $(BACKEND
 	$(call trunk_clear_recipe,5_7_clear,5_7_eco_route.odb)
 
 # CLOCK TRUNK MEND
-# flow/trunk_mend.tcl takes the trunk segments that the clearance left off M6
-# and M7 (a trunk that it routed freely) out of M2 to M5, in rounds of one
-# routing session each, until a round leaves none; the clearance then checks
-# the result once more. A DRT-1231 pin is handled as in the clearance.
-MEND_ROUNDS = 1 2 3
-MEND_GROW = 0.2
-MEND_PIN = 0.5
-MEND_NEAR = 1.0
+# flow/trunk_mend.tcl straightens the detours that the clearance left off M6
+# and M7 on a trunk that it routed freely (a metal ECO, one session); the
+# clearance then checks the result once more.
 $(BACKEND_RESULTS)/5_7_mend.odb: $(BACKEND_RESULTS)/5_7_clear.odb $(BACKEND_STAMPS)/mend.sha256
-	rm -f $(BACKEND_HOME)/objects/5_7_mend_boxes.txt $(BACKEND_HOME)/objects/5_7_mend_*_reroute.txt
-	touch $(BACKEND_HOME)/objects/5_7_mend_boxes.txt
-	cp $(BACKEND_RESULTS)/5_7_clear.odb $(BACKEND_RESULTS)/5_7_mend_0.odb
-	for round in $(MEND_ROUNDS); do \
-		found=$(BACKEND_HOME)/objects/5_7_mend_found_$$round.txt; \
-		rm -f $$found; \
-		routed=0; \
-		for attempt in 1 2 3 4; do \
-			log=$(BACKEND_HOME)/logs/5_7_mend_$${round}_$$attempt.log; \
-			$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_mend.tcl RUN_LOG_NAME_STEM=5_7_mend_$${round}_$$attempt \
-				MEND_ROUND=$$round MEND_IN=5_7_mend_$$((round - 1)).odb MEND_OUT=$(BACKEND_RESULTS)/5_7_mend_$$round.odb \
-				MEND_BOXES=$(BACKEND_HOME)/objects/5_7_mend_boxes.txt MEND_FOUND=$$found \
-				MEND_GROW=$(MEND_GROW) MEND_PIN=$(MEND_PIN) MEND_NEAR=$(MEND_NEAR) \
-				&& { routed=1; break; }; \
-			grep -q "DRT-1231" $$log || exit 1; \
-			sed -n 's/.*DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log \
-				>> $(BACKEND_HOME)/objects/5_7_mend_$${round}_reroute.txt; \
-		done; \
-		[ $$routed = 1 ] || exit 1; \
-		if [ "$$(cut -d' ' -f1 $$found)" = 0 ]; then \
-			cp $(BACKEND_RESULTS)/5_7_mend_$$((round - 1)).odb $@; exit 0; \
-		fi; \
-		if [ "$$(cut -d' ' -f2 $$found)" = 0 ]; then \
-			cp $(BACKEND_RESULTS)/5_7_mend_$$round.odb $@; exit 0; \
-		fi; \
-	done; \
-	echo "Clock trunk mend: segments off M6 and M7 left after the last round; the rule report counts them." >&2; \
-	cp $(BACKEND_RESULTS)/5_7_mend_$(lastword $(MEND_ROUNDS)).odb $@
+	$(BACKEND_RUN) RUN_SCRIPT=$(FLOW_ROOT)/flow/trunk_mend.tcl RUN_LOG_NAME_STEM=5_7_mend \
+		MEND_IN=5_7_clear.odb MEND_OUT=$@ MEND_FOUND=$(BACKEND_HOME)/objects/5_7_mend_found.txt
 
 $(BACKEND_RESULTS)/5_7_mend_clear.odb: $(BACKEND_RESULTS)/5_7_mend.odb $(BACKEND_STAMPS)/clear.sha256
 	$(call trunk_clear_recipe,5_7_mend_clear,5_7_mend.odb)
