@@ -1518,16 +1518,13 @@ Sizes and margins
 Known weaknesses
 ----------------
 
-The RTL changed at da77333 (Ingest credit, Resets), and no layout of it is
-signed off yet. Routed 13 (da77333, flow of 9067969) reached GDS with 5
-segments of one clock trunk on M4 and M5, which the rule report counts
-(Physical rules); its whole sign-off has not run. Routed 12 (68ba530, RTL of d0728ce, before that change) is
-the last layout signed off: built by ``make signoff`` from an empty build
-folder in one invocation, it passed the whole sign-off and every own
-check, and its final database is byte for byte routed 11's. Routed 8
-(fc43a2b) is release 1.0. The first four items concern the RTL of
-da77333. The next four were read on routed 12 and the rest on routed 8,
-and each names its layout.
+The RTL changed at da77333 (Ingest credit, Resets). Routed 13 (da77333,
+flow of e80d358) is its layout: ``signoff run`` passed every check but
+``goals`` (the boundary target), and every own check passed. Routed 12
+(68ba530, RTL of d0728ce, before that change) is the last layout that
+passed the whole sign-off. Routed 8 (fc43a2b) is release 1.0. The first
+four items concern the RTL of da77333, the next two routed 13, and the
+rest were read on routed 12 or routed 8, each naming its layout.
 
 - The boundary target is missed for the last of several survivors in one
   beat (Boundary latency).
@@ -1549,25 +1546,16 @@ and each names its layout.
 - The apply-cycle probe (``make apply``) forms the pulse register inputs
   from the names and expressions of ``csr_regs``, so a change there must
   be carried into the bench.
-- Setup is met by 1.3 ps at SS on routed 12, below the post-route
-  repair's margin of 5 ps: the input paths from ``results_tready`` (their
-  budget taken at a clock pin of 455 ps latency,
-  ``lane_slice[1].fifo/entry_slice[0].entry_register[7]``) through
-  ``drain/place10698`` (``BUFx10``, 112 loads, 118.7 fF, 166 ps of slew
-  at the next gate) to ``drain/spare_entry[*]`` (the five worst, +1.3 to
-  +2.3 ps). The clearance trial met it by 1.8 ps on the same path, repair
-  trial 3 by 5.1 ps. The flow's timer reports the worst setup of the
-  functional paths behind the clock gates' SE pins, which its SDC times
-  and sign-off holds by case analysis; whether it saw this path under
-  its margin was not read. Splitting the fan-out of ``drain/place10698``
-  is the likely cause fix and is not made. Routed 12 has one clock delay buffer,
-  ``port_clock_delay_016262`` (Port skew, below); ``make clock-delays``
-  lists the paths on both sides at SS and FF (hold into it +12.8 ps at
-  FF, from the scan link of ``stored[24]``).
-- Slew at SS is 1.3 ps under its limit of 320 ps at one pin
-  (``heap/_15194_/B1``, 318.7 ps); at TT and FF the worst is a scan
-  enable pin (290.7 and 306.5 ps). Hold at FF is met by 5.1 ps, at the
-  repair's margin; the flow's timer read 4.91 ps before the last routing.
+- Setup is met by 3.6 ps at SS on routed 13, below the post-route
+  repair's margin of 5 ps, on the input paths from ``results_tready`` to
+  ``drain/spare_entry[*]`` (worst ``drain/spare_entry[103]``); routed 12
+  met them by 1.3 ps through ``drain/place10698`` (``BUFx10``, 112
+  loads). Splitting that fan-out is the likely cause fix and is not made.
+  ``make clock-delays`` on routed 13 reports no clock delay buffer.
+- Slew at SS is 0.6 ps under its limit of 320 ps at one pin on routed 13
+  (``heap/_16155_/B1``, 319.4 ps); at TT and FF the worst is a scan enable
+  pin (297.2 and 313.6 ps). Hold at FF is met by 5.0 ps, at the repair's
+  margin.
 - The clearance rests on ``drt::check_drc``, the router's own checks, with
   the trunks as routed nets; sign-off's routing check agreed with it on
   routed 10 (488 violations there, 490 markers between trunks and other

@@ -504,3 +504,13 @@ the repair of that stage.
      - main route 0, clearance and repair routings 0 (as the router counts)
      - not read
      - 21_routed_13.rst
+   * - routed 13, mended
+     - da77333, the same build folder; trunk mend of e80d358 (metal ECO straightening the detour)
+     - GDS; rule report 0, 0, 0; ``signoff run --record``: SIGNOFF OPEN, 27 passed, open goals (boundary row only); routing and drc 0
+     - +3.6 (signoff, SS)
+     - 
+     - +5.0 (signoff, FF)
+     - 0
+     - routing 0 violations, drc 0 (signoff)
+     - 56,573 synthesized; 8,809.7 cell area (signoff)
+     - 22_routed_13_mend.rst
