@@ -1610,6 +1610,25 @@ module kayes_topn_tb;
     check_aborted("ABORT in DRAIN before any result");
     play_case("small_mix", 1);
 
+    // The same in the first query after a core reset, when no result has been sent since the reset:
+    // the packet is not open, so nothing is sent and the query ends at once with ABORTED
+    minimum_reset(1, 0);
+    wait_core_ready("core reset before ABORT in DRAIN");
+    check_core_cleared("core reset before ABORT in DRAIN");
+    configure(1024, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF);
+    start_query();
+    queue_random_packet(5, 100, 64);
+    wait_state(DRAIN, 2000, "DRAIN after a core reset before ABORT");
+    core_wait(200);
+    abort_write();
+    if (received.size() != 0)
+      fail("ABORT in DRAIN before any result after a core reset: results were sent");
+    check_aborted("ABORT in DRAIN before any result after a core reset");
+    core_wait(2000);
+    if (received.size() != 0)
+      fail($sformatf("ABORT in DRAIN before any result after a core reset: %0d results sent after the query ended", received.size()));
+    play_case("small_mix", 1);
+
     // DRAIN while results flow under random back-pressure
     configure(200, 0, 32'hFFFF_FFFF, 0, 32'hFFFF_FFFF);
     source_reset();
