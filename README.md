@@ -89,7 +89,7 @@ present RTL (da77333) name the run that made them: routed 13's flow logs,
 its `signoff run --record` and own checks at e80d358 (run record
 *Routed 13: the trunk mend and sign-off*), the bench runs of `signoff` (`make bench` at
 da77333, and a run with `goals` added at 2248be2), `make mutants` at
-8fe21b8, CI rehearsals of 2248be2 and 8fe21b8 (`.ci/run` on a clean clone
+8fe21b8, CI rehearsals of 2248be2, 8fe21b8 and 1d8fed6 (`.ci/run` on a clean clone
 with an empty HOME), and the benches outside `signoff`. Figures marked (est.) rest on the typical-only
 fakeram views and are estimates.
 
@@ -109,13 +109,13 @@ fakeram views and are estimates.
 | ingest rate (`bench_ingest_gbps`) | at least 68.2 GB/s | 68.267 GB/s; bench run with goals, 2248be2 (RTL of da77333). Routed 12's run gave the same | met |
 | boundary latency (`bench_max_boundary_cycles`) | at most 8 cycles for every surviving row that meets empty FIFOs | 11 cycles, the last of four survivors in one beat; 5 cycles for a lone survivor (`lone_boundary_cycles`); bench run with goals, 2248be2 (RTL of da77333) | missed; pending in `signoff/pending`, not signed off against this target |
 | drain interval (`bench_max_drain_interval_cycles`) | at most 2 cycles | 2 cycles; bench run with goals, 2248be2 (RTL of da77333) | met |
-| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL, 22 of 22 gatesim runs on the synthesized and final netlists; routed 13's recording run, e80d358, da77333 | met |
+| bench on the RTL and on both netlists | all runs pass | 15 of 15 on the RTL, 22 of 22 gatesim runs on the synthesized and final netlists; routed 13's recording run, e80d358, da77333. 15 of 15 on the RTL in the CI rehearsal of 1d8fed6, whose abort test adds an ABORT in DRAIN before any result in the first query after a core reset; in a Verilator build of the bench of 1d8fed6 with `rtl/result_drain.sv` line 176 made `if (!(accept))`, `+test=abort` fails on that case (STATUS reads DRAIN and ABORTED where IDLE and ABORTED is expected) and passes on the RTL as it is | met |
 | bench at `FIFO_DEPTH` 2 (`make depth`) | passes | passes (11 s); fails on the RTL before da77333 (STATE 2 after 544 cycles); fa43be7 | met |
 | register reset in the apply cycle of a CONTROL write (`make apply`) | pulse register inputs hold between edges | hold at all six offsets, START and ABORT; on the RTL before da77333 they go from 1010 to 0000 between edges; fa43be7 | met |
 | credit model (`make credit-model`) | no overflow at depths 2 to 8; depth 6 meets the ingest goal | no overflow, every depth takes beats; depth 6 worst window 99.985% (68.26 GB/s); f86f802 | met |
 | preload bench (`make preload`) | passes | passes on the RTL of da77333, CI rehearsal of 2248be2; on signoff's mutant model of `make mutants` at 8fe21b8 it catches the four locator mutants that signoff counts as survivors (29, 95, 102, 103) | met |
-| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258); `make mutants` at 8fe21b8 (RTL of da77333) | met |
-| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20; `make mutants` at 8fe21b8 (RTL of da77333). The draw on da77333 holds a stage 0 compare mutant (34) that survived until the case `key_bit_steps` of 8fe21b8 (28 of 30 at 2248be2) | met |
+| coverage | 90% of lines and branches | 98.3% lines (650 of 661), 98.4% branches (254 of 258); `make mutants` at 8fe21b8 and the CI rehearsal of 1d8fed6 (RTL of da77333), the same figures in both | met |
+| mutants | 85% of 30, and 70% of 20 in control | 29 of 30, 17 of 20; `make mutants` at 8fe21b8 and the CI rehearsal of 1d8fed6 (RTL of da77333), the same figures in both. The draw on da77333 holds a stage 0 compare mutant (34) that survived until the case `key_bit_steps` of 8fe21b8 (28 of 30 at 2248be2) | met |
 | cells, synthesized | estimate about 50,000; limit 100,000 | 56,573 at `FIFO_DEPTH` 6, the floor of the ingest credit (`synth_cells`); `signoff` on routed 13's global-route database, da77333. Before the mend 56,621 (51,391 as the size check counts, without buffers and ties) and 62,979 placed after the tree and repairs (67,925 on routed 6); routed 12, 68ba530 | estimate corrected: 13% over it, 2.8% as the size check counts (specification, *Planned size*); under the limit |
 | die area | at most 47,627 um2 | 47,626.6 um2, the bounding box, the outline that routed 13 keeps; routed 12, 68ba530 (`lock` passed in the recording run beside the locked limits) | met |
 | SLVT share | at most 32% of cells | 2.5% (1,538 of 62,724 cells); routed 13, e80d358, da77333 (`make own-targets`) | met |
